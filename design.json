@@ -1,0 +1,35 @@
+{
+  "top": "mcl_lane",
+  "files": [
+    "rtl/mcl_clock_gate.sv",
+    "rtl/mcl_sync.sv",
+    "rtl/mcl_reset_sync.sv",
+    "rtl/mcl_sram_256x64.sv",
+    "rtl/mcl_sram_256x32.sv",
+    "rtl/mcl_stream_output.sv",
+    "rtl/mcl_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "mcl_lane_tb",
+    "files": ["tb/mcl_lane_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ps/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mcl_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mcl_lane_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Power Modeling and Architectural Techniques for Energy-Efficient GPUs"]}
+}

@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and worked only from the requirements
+and the plan. Each finding below came with a failing case, and each was fixed in the plan before the specification was
+written. The last column names the bench run, model test or flow run that covers it. Bench runs are named by their
+plusargs, as the sign-off bench check names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A full table of 256 values whose escape is shorter than the longest codes. The rank base counted the escape,
+       so the last value got rank 256, wrapped to 0 and overwrote the most frequent value's dictionary word, and reads
+       decoded it wrongly without an error.
+     - serious
+     - The rank base counts only codes other than the escape, with one definition shared by the rebuild and the
+       decoder.
+     - Bench run ``test=case,case=tests/cases/full_table.hex``. Model test ``test_full_table_ranks``.
+   * - R2
+     - A core reset between the core's write and the requester dropping ``reg_req`` made the core perform the write
+       again after the reset. A register-domain reset let an old access complete after it.
+     - serious
+     - After its reset the core performs no access until it has seen the request low. After a register-domain reset
+       ``reg_ack`` stays low until the core's acknowledge is seen low. The interface specification gives the outcome
+       for each phase.
+     - Bench run ``test=reg_reset``.
+   * - R3
+     - After reset no generation is installed and raw lines carry header bit 1 = 0, so every raw line read back was
+       flagged as an error by the generation check.
+     - serious
+     - Generation and code checks apply only to compressed lines. Raw lines pass unchanged whatever bit 1 holds.
+     - Bench run ``test=case,case=tests/cases/basic.hex`` (raw lines before any rebuild) and
+       ``test=case,case=tests/cases/corrupt.hex`` (raw line with header bit 1 set).
+   * - R4
+     - Sampling all-zero traffic for 0.24 s saturated the count at 65,535 while the sampled-symbol total kept
+       growing, so the escape weight became 14.9 M, zero got a 9-bit code and zero lines went raw.
+     - serious
+     - The sampled-symbol counter is 16 bits and sampling stops with a status bit at 65,504, so no count saturates
+       and E = S - T is exact.
+     - Bench run ``test=case,case=tests/cases/dominant.hex``. Model test ``test_dominant_value``.
+   * - R5
+     - ``reg_addr`` with a 4.0 ns input delay under a 1.0 ns ``set_max_delay`` had at most -3.0 ns of slack, and
+       ``reg_rdata`` from core flops the same.
+     - serious
+     - Every register-port pin has a ``reg_clk`` flop timed against the 4 ns budgets. ``set_max_delay`` of at most
+       1.0 ns covers only flop-to-flop crossings and the reset inputs.
+     - ``signoff run --early`` in CI (sdc, constrained, exceptions in both modes). Sign-off timing of the ``reg_*``
+       ports and the crossings check are owed by the first full sign-off run.
+   * - R6
+     - The loop budget took 70 ps of flop overhead. SDFHx1 at SS has 91 to 103 ps clock-to-output and 27 to 40 ps
+       setup, which leaves 795 ps, and the two 128-to-1 selections take about 810 ps in RVT.
+     - serious
+     - Budget restated at 130 ps of overhead. Offset registers replicated by select group, and the selection trees
+       and select buffers of the loops planned in SLVT within the 25% limit.
+     - Placed timing of the trial netlist at SS with scan flops, clock gates, OCV and uncertainty (run records under
+       ``runs/``), and the SLVT share from the floorplan check.
+   * - R7
+     - In the ECO revision the third pass installed encode and dictionary entries together, so under full read load
+       every access waited for the forced slot and the encoder stayed frozen for about 17,000 cycles.
+     - serious
+     - Encode tables and dictionaries are installed in separate passes. The encoder freezes only for its own pass,
+       and every install access waits for its macro's arbiter grant in both revisions.
+     - Bench run ``test=rebuild_load`` (``FIGURE encoder_freeze_cycles``). The ECO revision's own runs are owed by
+       the ECO.
+   * - R8
+     - ``rst_n`` falling just after an edge left the ready flops high until the next edge, so a transfer completed
+       into logic in reset.
+     - minor
+     - Each ready is its flop ANDed with the synchronized reset.
+     - Bench run ``test=core_reset``.
+   * - R9
+     - A corrupt half whose first 15 codes end exactly at bit 128 made the 16th code start at 128, which wrapped to
+       position 0 and decoded silently.
+     - minor
+     - A code that starts at 128 or later, or ends past 128, flags an error.
+     - Bench run ``test=case,case=tests/cases/corrupt.hex``. Model test ``test_decode_errors``.
+   * - R10
+     - The ECO revision freezes decode one cycle in 33 during an install, so it cannot match the base revision in
+       lockstep on install runs.
+     - minor
+     - Lockstep holds every base-revision RTL on all runs. The ECO revision is held in lockstep on runs without an
+       install, and to the model and the 21-cycle bound on install runs.
+     - Lockstep check in CI (``scripts/lockstep.py``). The ECO revision's runs are owed by the ECO.
+   * - R11
+     - Sixteen balanced chains cannot include a register-domain chain of about 80 flops.
+     - minor
+     - Fifteen balanced core chains of about 930 flops and one short register-domain chain.
+     - Owed by chain stitching: the scan shift simulation and the chain check of the floorplan script.
+   * - R12
+     - Channels of 12 to 14 um between facing macros are rows under 14 um, which get no taps.
+     - minor
+     - Channels of at least 14 um, other gaps closed or at least 14 um.
+     - Floorplan check in CI (keep-outs) and the tap rule of ``signoff run --early``.
+   * - R13
+     - Macro area was given as 4,472 um2. Four 16.72 x 42 um and five 8.36 x 42 um macros make 4,565 um2.
+     - minor
+     - Corrected. The outline is recomputed from the first synthesis.
+     - Placement figures of the trial netlist in ``runs/``.
+   * - R14
+     - Below 16 lookahead positions the plan's ``ceil(128/N)`` cycles per line is slower than the requirements'
+       ``128/N``, and at 12 the latency reaches 23 to 24.
+     - minor
+     - ``LOOKAHEAD`` is set within 16 to 24 from the first synthesis.
+     - Cell count of the first synthesis and the chosen value, in ``runs/``.

@@ -1,0 +1,360 @@
+mcl_lane specification
+======================
+
+The lane compresses 64-byte cache lines on their way from the host to memory and decompresses them on the way back.
+It is one flat block, ``mcl_lane``, in ASAP7 at 1.0 GHz. Eight lanes serve the controller, two for each DDR5 channel,
+which covers the 64 GB/s that the x16 link carries in each direction.
+
+A line holds 32 symbols of 16 bits. Symbol ``i`` is ``data[16*i+15:16*i]``. Half 0 holds symbols 0 to 15 and half 1
+holds symbols 16 to 31. A dictionary of up to 256 values gets length-limited canonical codes of 1 to 12 bits, and any
+other value is sent as an escape code followed by its 16-bit literal. A line is stored compressed only when the codes of
+each half fit in 128 bits, so the two decode ways can start from a fixed split. Any other line is stored raw. The
+method is that of *Power Modeling and Architectural Techniques for Energy-Efficient GPUs*, chapter 6: canonical
+Huffman codes with a length limit (sections 6.2.2, 6.2.8 and 6.2.9), code tables trained from sampled data (section
+6.2.4), and a line split into parts that decode in parallel, sized by the memory access granularity (sections 6.2.6
+and 6.2.10).
+
+The ports, registers and every outcome that can be seen at them are given in the interface specification. This
+document describes how the lane produces them.
+
+Compressed line format
+----------------------
+
+A compressed line is 512 bits wide with a 2-bit header that travels beside it on the memory side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - content
+   * - ``data[127:0]``
+     - codes of half 0, first code at bit 0
+   * - ``data[255:128]``
+     - codes of half 1, first code at bit 128
+   * - ``data[511:256]``
+     - zero
+   * - ``header[0]``
+     - 1 for a compressed line, 0 for a raw line
+   * - ``header[1]``
+     - table generation that encoded the line, 0 for a raw line
+
+Bit position ``p`` of half ``h`` is ``data[128*h+p]``. Codes are written most significant bit first, so code bit
+``l-1`` of an ``l``-bit code that starts at position ``p`` lands on position ``p`` and code bit 0 on position
+``p+l-1``. An escape code is followed directly by the 16-bit literal, also most significant bit first. The 16 codes of a
+half follow each other without gaps, and the positions after the last code are zero. A symbol therefore costs 1 to 12
+bits, or the escape length plus 16 bits, at most 28.
+
+A raw line carries the host's data unchanged with header ``2'b00``.
+
+Hash
+----
+
+Every table is indexed by the 8-bit hash of a 16-bit value ``v``: the low byte XORed with the high byte rotated left by
+three bits.
+
+.. code-block:: text
+
+   hash(v) = v[7:0] ^ {v[12:8], v[15:13]}
+
+The sample table and the encode tables use the same hash, so every sampled value owns exactly one encode-table entry.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - word
+     - content
+   * - encode tables 0 to 3
+     - ``fakeram_256x64``
+     - 64 bits at ``hash(v)``
+     - for generation ``g``, bits ``[32*g+31:32*g]`` hold tag ``[31:16]``, code ``[15:4]`` and length ``[3:0]``
+   * - decode dictionaries 0 to 3
+     - ``fakeram7_256x32``
+     - 32 bits at the rank
+     - for generation ``g``, bits ``[16*g+15:16*g]`` hold the value
+   * - sample table
+     - ``fakeram7_256x32``
+     - 32 bits at ``hash(v)``
+     - count ``[31:16]`` and value ``[15:0]``
+
+A length of 0 marks an empty encode entry. A count of 0 marks an empty sample entry. The code field holds the code right
+aligned. The four encode tables hold equal contents, as do the four dictionaries. Each macro is reached through a
+wrapper (``mcl_sram_256x64``, ``mcl_sram_256x32``) whose behavioural model reads in one cycle, writes whole words,
+and gives undefined read data after any cycle without a read. Every install is therefore a read-modify-write.
+
+Code tables
+-----------
+
+For each generation ``g`` the lane holds the code description that the rebuild produced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - width
+     - meaning
+   * - ``first_code[g][l]``, l = 1 to 12
+     - 12
+     - first canonical code of length ``l``
+   * - ``code_count[g][l]``, l = 1 to 12
+     - 9
+     - number of codes of length ``l``, the escape included
+   * - ``rank_base[g][l]``, l = 1 to 12
+     - 9
+     - number of codes shorter than ``l``, the escape excluded
+   * - ``escape_code[g]``
+     - 12
+     - the escape code
+   * - ``escape_length[g]``
+     - 4
+     - the escape length
+   * - ``installed[g]``
+     - 1
+     - generation ``g`` holds a complete installation
+
+``G`` is the current generation. Lines are encoded with ``G``, and a line is decoded with the generation that its
+header names.
+
+A code ``c`` of length ``l`` other than the escape has rank ``c - first_code[l] + rank_base[l]``. The rebuild stores
+a value in the dictionaries at its rank and the decoder reads it from there, by this one definition.
+
+Write path
+----------
+
+The ingress register takes a line when ``host_wr_ready`` is high. The encoder then looks up four symbols each cycle for
+eight cycles. In lookup cycle ``k`` (0 to 7), encode table 0 looks up symbol ``2k``, table 1 symbol ``2k+1``, table 2
+symbol ``16+2k`` and table 3 symbol ``17+2k``. The line's generation ``g`` is taken from ``G`` when its first lookup
+issues and is kept for the whole line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 0
+     - ingress register loads the line and tag
+   * - 1 to 8
+     - hash registers load the table addresses of lookup cycles 0 to 7
+   * - 2 to 9
+     - encode tables read
+   * - 3 to 10
+     - tag compare, code and length registered
+   * - 4 to 11
+     - bit packers append two codes to each half
+   * - 12
+     - fit decision, compressed image or raw copy selected
+   * - 13
+     - output register (``mem_wr_valid``)
+
+A symbol ``s`` whose entry holds tag ``s`` with a nonzero length in generation ``g`` is sent as that entry's code. Any
+other symbol is sent as ``escape_code[g]`` of ``escape_length[g]`` bits followed by ``s``. Each of the two bit packers
+keeps a 9-bit count of the bits of its half, and bits beyond position 127 are dropped. After the last pair, the line
+leaves compressed when ``installed[g]`` is set and both counts are at most 128. Any other line leaves raw from a copy
+held in the encoder. The write latency is 13 cycles from the ingress register to the output register, and the ingress
+register accepts a new line every 8 cycles at full rate.
+
+The sampler takes its own copy of a line when it is accepted, if the line is chosen for sampling (see below).
+
+Read path
+---------
+
+The input register takes a line, tag and header when ``mem_rd_ready`` is high. Each half is decoded by its own way.
+``LOOKAHEAD`` is the number of bit positions of each half that the lookahead covers per cycle. It is 16 in this
+revision, so the lookahead takes ``ceil(128/LOOKAHEAD)`` = 8 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 0
+     - input register loads the line, tag and header
+   * - 1 to 8
+     - lookahead, 16 positions of each half per cycle
+   * - 9 to 16
+     - decode loop, two codes of each way per cycle
+   * - 10 to 17
+     - code window, rank and dictionary address
+   * - 11 to 18
+     - dictionary read
+   * - 12 to 19
+     - symbols and literals written into the assembly register
+   * - 20
+     - output register (``host_rd_valid``)
+
+For every bit position ``p`` from 0 to 127 of a half, the lookahead takes the 12-bit window ``w`` made of positions
+``p`` to ``p+11``, with position ``p`` as its most significant bit and positions past 127 read as zero. Length ``l``
+matches when ``w[11:12-l] - first_code[g][l]`` is less than ``code_count[g][l]``. At most one length matches, since the
+code is prefix-free. When no length matches, position ``p`` is flagged invalid. When the match is the escape, 16 is
+added to the length. The lookahead stores the next position ``p + l`` (plus 16 for an escape), or 129 when that sum is
+above 128. A next position of exactly 128 means that the code ends on the last bit of the half.
+
+The decode loop of each way holds a bit offset, 0 at the start of a half. Each cycle it resolves two codes by two
+chained selections, the next position of the offset and then the next position of that, and loads the second result as
+the new offset. There is no adder inside the loop. The loop cannot be pipelined, since the line rate needs two codes of
+each way per cycle. The offset registers are replicated by select group to keep the select fan-out low.
+
+One cycle behind the loop, each resolved position selects a 28-bit window of its half. For a value code the window
+gives the rank and the dictionary address. For an escape it gives the literal, and the dictionary stays idle that
+cycle. Way 0 reads dictionaries 0 and 1 (symbols ``2k`` and ``2k+1``) and way 1 reads dictionaries 2 and 3 (symbols
+``16+2k`` and ``17+2k``). SRAM read data is always captured on the cycle after a read, frozen or not.
+
+A compressed line (``header[0]`` set) leaves with ``host_rd_error`` set and an all-zero payload when any of these holds.
+
+- ``installed[header[1]]`` is clear when the line is loaded into the input register.
+- Any of the 16 codes of a half starts at position 128 or later.
+- Any code of a half starts at a position flagged invalid.
+- Any code of a half, with its literal, ends past position 128.
+
+Positions after the 16th code are not checked. A raw line is never checked and leaves unchanged, whatever
+``header[1]`` holds. Raw and error lines travel through the same stage registers as good ones, so every line leaves 20
+cycles after it enters. The target allows 23.
+
+Back-pressure and freeze
+------------------------
+
+Each direction has one skid line behind its output register. A line that reaches the output stage while the output
+register is held goes into the skid line. The pipeline is frozen, by a registered freeze signal, in every cycle in which
+the skid line is full. The decode pipeline is also frozen while the rebuild holds the dictionaries, and the encode
+pipeline while it holds the encode tables. A frozen pipeline holds every stage register and issues no SRAM read, and
+the data of a read issued in the cycle before the freeze is still captured. No line is lost or reordered by a freeze.
+
+Sampler
+-------
+
+The sampler counts the values of one line of every 64 accepted lines. A line is chosen when it is accepted on
+``host_wr`` with its index since the core reset a multiple of 64 (the first line has index 0), while sampling is
+enabled, initialization is done, no rebuild is busy and the sampling limit has not been reached. Lines accepted at any
+other time, including during a rebuild, are not sampled, and their index still counts.
+
+For each of the 32 symbols ``s`` in order, the sampler reads the entry at ``hash(s)`` and writes it back on the next
+cycle. An entry that is empty or holds ``s`` gets value ``s`` and its count plus one. Any other entry keeps its value
+and gets its count minus one, so a count that reaches zero empties the entry. A line takes 64 cycles.
+
+The 16-bit counter ``S`` counts sampled symbols, 32 for each sampled line. When it reaches 65,504 (2,047 lines),
+sampling stops and the status bit ``SAMPLE_FULL`` is set. No count can then exceed 65,504, so no count saturates and
+the escape weight below is exact.
+
+Rebuild
+-------
+
+Software starts a rebuild by writing ``CONTROL.REBUILD``. A start is ignored while initialization runs or a rebuild is
+busy. The sequencer first lets a sampled line in progress finish, clears ``installed[!G]`` and then works in these
+steps.
+
+1. The first pass reads all 256 sample entries and sums their counts into ``T``. The escape weight is
+   ``E = max(S - T, 1)`` and ``N = T + E``.
+2. The second pass gives each nonempty entry with count ``c``, and the escape with weight ``E``, the shortest length
+   ``l`` of 1 to 12 for which ``c * 2^(l+3) >= 9 * N``, or 12 if there is none. It counts the codes of each length into
+   ``code_count[l]``.
+3. Twelve steps compute ``first_code[1] = 0`` and ``first_code[l+1] = 2 * (first_code[l] + code_count[l])``, and
+   ``rank_base[l]`` as the number of codes shorter than ``l`` less one when the escape is shorter than ``l``. The
+   escape is the last code of its length, ``first_code[le] + code_count[le] - 1``.
+4. The third pass freezes the encoder. For every entry ``i`` from 0 to 255 in order it recomputes the length, gives
+   each nonempty entry the next unused code of its length, and writes generation ``!G`` of encode entry ``i`` in all
+   four encode tables with the value as tag, the code and the length. An empty sample entry gives an all-zero
+   generation ``!G`` half. Generation ``G`` of each entry is kept by the read-modify-write. It takes about 520 cycles.
+5. The fourth pass freezes the decoder in this revision. It walks the entries in the same order and writes each
+   nonempty entry's value into generation ``!G`` of all four dictionaries at the value's rank. Empty entries cause no
+   access.
+6. The code-table registers of ``!G`` are written. ``G`` then flips, ``installed[G]`` is set, the sample table is
+   cleared over 256 cycles, ``S`` and ``SAMPLE_FULL`` are cleared, and sampling resumes.
+
+Lengths chosen this way satisfy the Kraft inequality with room to spare. Entries that meet the bound contribute at most
+8/9 of the code space, and at most 257 codes of 12 bits add under 0.063, so every length gets its codes and some
+12-bit windows are left as invalid codes. A rebuild with no sampled values installs a generation with only an escape
+of one bit, and every line then stays raw.
+
+Every install access waits for a grant from the port arbiter of its macro. A rebuild takes about 2,300 cycles.
+Software must rewrite or discard every stored line of generation ``!G`` before it starts a rebuild, because the rebuild
+overwrites that generation.
+
+Initialization
+--------------
+
+After a core reset, an initialization sequence of 256 cycles writes zero into every encode-table word and every
+sample-table word. No generation is installed, ``G`` is 0, and every line is stored raw until the first rebuild.
+``STATUS.INIT_DONE`` is set at the end. The dictionaries are not initialized, since no rank is read before an
+installation.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the core clock, with a period of 1.0 ns in functional mode. ``reg_clk`` runs the register port at 10 ns and
+is asynchronous to ``clk``. In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. Uncertainty is 30 ps
+for setup and 8 ps for hold on both clocks in both modes. Timing is signed off at SS (0.63 V, 100 C) for setup and at
+SS, TT and FF for hold, with 5% OCV on cells and nets and 10% on the typical-only SRAM views.
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each is asserted asynchronously and released
+through a two-flop synchronizer (``mcl_reset_sync``) of its own domain. Every other flop has a synchronous reset or
+none, because ASAP7 has no scan flop with an asynchronous reset. Data registers that only carry line content have no
+reset. The two stream readies are their flops ANDed with the synchronized reset, so they fall with the asynchronous
+assertion and no transfer completes on the next edge. This is the one exception to outputs driven straight from a
+register.
+
+The register handshake crosses between the two domains as level signals. The request level crosses into ``clk``
+through ``mcl_sync``, and the core takes address, direction and write data from held ``reg_clk`` flops only after
+that. The core performs the access, holds its read data, and raises its acknowledge level, which crosses back through
+``mcl_sync``. ``reg_rdata`` loads from the held read data when the synchronized acknowledge rises. After its own reset
+the core performs no access until it has seen the request low. After a register-domain reset, ``reg_ack`` stays low and
+no request is passed on until the core's acknowledge has been seen low.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``mcl_clock_gate``, with the test enable on ``scan_en``. Every flop except
+the reset synchronizers is a scan flop. There are 15 core chains of balanced length and one register-domain chain.
+``scan_out`` is gated by ``scan_en``, so it is constant in functional mode. The RTL carries the scan ports with
+``scan_out`` tied low, and the chains are stitched after placement.
+
+Pass-through
+------------
+
+``pass_in`` is registered twice on ``clk`` and leaves as ``pass_out`` exactly two cycles later, unchanged. These
+1,152 flops have no reset and keep running through a core reset. The stage-one flops stand in a band under the north
+edge and the stage-two flops in a band above the south edge, in the same x span as the pins, and the bus runs straight
+down on M5 and M7 between them.
+
+Sizing
+------
+
+``LOOKAHEAD`` may be 16 to 24. The lookahead of a line takes ``ceil(128/LOOKAHEAD)`` cycles, so the read latency is
+``12 + ceil(128/LOOKAHEAD)`` cycles, 20 at 16 and 18 at 24, and the line rate stays 8 cycles, set by the decode loop.
+The value is set from the first synthesis to come nearest 50,000 placed cells, and the figures of that synthesis are
+kept with the run records.
+
+Floorplan
+---------
+
+The write path runs west to east in the upper half of the core and the read path east to west in the lower half. The
+sample table and the four encode tables stand along the north edge in the western two thirds, and the four
+dictionaries along the south edge in the western half. Every macro is flush with the core edge, because rows under
+14 um beside a macro get no tap. Macro pins are all on one side edge, so tables stand in facing pairs (MY then R0)
+around a channel of at least 14 um, and any other gap between macros is either closed or at least 14 um wide. The hash
+registers and tag comparators sit in the channels between encode tables, and the rank and assembly logic in the
+channels between the dictionaries. The lookahead and decode loops sit in the lower half east of the dictionaries.
+
+The cell area was estimated at 7,800 um2 and the macros take 4,565 um2 (four of 16.72 by 42.0 um and five of 8.36 by
+42.0 um). At 46% utilization that gives a core of about 26,900 um2, near 188 by 144 um at 1.3 to 1. The north row of
+macros then needs 4 x 16.72 + 8.36 plus two channels of 14 um, 103 um of the 125 um of the western two thirds, and the
+south row 2 x 8.36 + 2 x 8.36 plus one channel of 14 um, 47 um of the 94 um of the western half. The outline is
+recomputed from the first synthesis and frozen at RTL freeze.
+
+Power enters from the chip's bump array above the block, with VDD and VSS bumps alternating on a 40 um pitch. The grid
+has M1 and M2 rails, M5 and M6 straps that also cover the macros' M4 pins, M7 straps, and M8 and M9 straps under the
+bumps. Signal routing uses M1 to M7. The static drop must stay within 3% of each rail.
+
+Timing budgets
+--------------
+
+The decode loop has 1,000 ps less 30 ps of uncertainty, about 45 ps of OCV and about 130 ps of scan-flop
+clock-to-output and setup at SS. That leaves about 795 ps for the two selections with their select fan-out. In RVT the
+two take about 810 ps, so the selection trees and select buffers of the loops are expected in SLVT, where they take
+about 510 ps.
+
+A host-side input has 1,000 - 450 - 30 = 520 ps less the register's setup and OCV, about 470 ps from the pin to the
+register, and an output about 500 ps from the clock to the pin. The memory side has 50 ps more and the pass-through
+50 ps less. SRAM paths have about 240 ps of clock-to-output after the 10% derate of the typical view. The register port
+is timed on ``reg_clk`` against its 4 ns budgets, which leaves about 6 ns inside the block. Only the flop-to-flop
+crossings between ``reg_clk`` and ``clk`` and the two reset inputs are bounded by ``set_max_delay`` of at most 1.0 ns.
