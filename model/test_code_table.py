@@ -100,7 +100,7 @@ def full_table(escape_weight_target):
     return model.build_code_table(counts, values, sampled)
 
 
-def test_full_table_with_short_escape_gets_distinct_ranks():
+def test_full_table_ranks():
     table = full_table(800)
     assert table.value_count == 256
     assert table.escape_length < max(table.lengths)

@@ -208,3 +208,30 @@ def test_bits_after_the_sixteenth_code_are_not_checked():
     line = model.line_from_symbols([B] * 16 + [A] * 16)
     header, image = model.encode_line(table, line, 1)
     assert model.decode_line(table, header, image | (((1 << 80) - 1) << 48)) == (0, line)
+
+
+def error_images(table):
+    good = good_half(table)
+    invalid = model.pack_bits([(0b100, 3), (0b111111, 6)])[0]
+    fifteen = model.encode_half(table, ESCAPES + [D] * 2 + [C] + [A] * 7)[0]
+    past_value = model.encode_half(table, ESCAPES + [D] * 3)[0] | model.pack_bits([(0, 123), (0b10111, 5)])[0]
+    past_literal = model.encode_half(table, ESCAPES + [A] * 5 + [0xFFFF])[0]
+    return [
+        ("invalid in half 0", 0b11, invalid | (good << 128), model.ERROR_INVALID),
+        ("invalid in half 1", 0b11, good | (invalid << 128), model.ERROR_INVALID),
+        ("16th code starts at 128 in half 0", 0b11, fifteen | (good << 128), model.ERROR_START),
+        ("16th code starts at 128 in half 1", 0b11, good | (fifteen << 128), model.ERROR_START),
+        ("value code past 128", 0b11, good | (past_value << 128), model.ERROR_END),
+        ("literal past 128", 0b11, past_literal | (good << 128), model.ERROR_END),
+        ("uninstalled generation", 0b01, good | (good << 128), model.ERROR_UNINSTALLED),
+    ]
+
+
+def test_decode_errors():
+    lane, table = hand_lane()
+    assert lane.read(0b11, good_half(table) | (good_half(table) << 128)) == (0, 0)
+    for name, header, image, reason in error_images(table):
+        g = header >> 1
+        assert model.decode_reason(lane.tables[g], header, image, lane.installed[g]) == reason, name
+        assert lane.read(header, image) == (1, 0), name
+    assert lane.error_lines == 7 and lane.decoded_lines == 1

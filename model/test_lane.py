@@ -54,7 +54,7 @@ def test_repeat_matches_single_writes():
     assert bulk.raw_lines == single.raw_lines == sum(counts) + len(lines)
 
 
-def test_sampling_stops_at_65504_and_dominant_value_compresses():
+def test_dominant_value():
     lane = enabled_lane()
     dominant = 0x0000
     lane.write(model.line_from_symbols([dominant] * 28 + [0x0001, 0x0100, 0xFFFF, 0x1234]))
