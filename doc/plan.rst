@@ -188,7 +188,7 @@ revision, so the lookahead takes ``ceil(128/LOOKAHEAD)`` = 8 cycles.
 
 For every bit position ``p`` from 0 to 127 of a half, the lookahead takes the 12-bit window ``w`` made of positions
 ``p`` to ``p+11``, with position ``p`` as its most significant bit and positions past 127 read as zero. Length ``l``
-matches when ``w[11:12-l] - first_code[g][l]`` is less than ``code_count[g][l]``. At most one length matches, since the
+matches when ``first_code[g][l] <= w[11:12-l] < first_code[g][l] + code_count[g][l]``, with the sum taken in 13 bits. At most one length matches, since the
 code is prefix-free. When no length matches, position ``p`` is flagged invalid. When the match is the escape, 16 is
 added to the length. The lookahead stores the next position ``p + l`` (plus 16 for an escape), or 129 when that sum is
 above 128. A next position of exactly 128 means that the code ends on the last bit of the half.
@@ -337,9 +337,10 @@ channels between the dictionaries. The lookahead and decode loops sit in the low
 
 The cell area was estimated at 7,800 um2 and the macros take 4,565 um2 (four of 16.72 by 42.0 um and five of 8.36 by
 42.0 um). At 46% utilization that gives a core of about 26,900 um2, near 188 by 144 um at 1.3 to 1. The north row of
-macros then needs 4 x 16.72 + 8.36 plus two channels of 14 um, 103 um of the 125 um of the western two thirds, and the
-south row 2 x 8.36 + 2 x 8.36 plus one channel of 14 um, 47 um of the 94 um of the western half. The outline is
-recomputed from the first synthesis and frozen at RTL freeze.
+macros then needs 4 x 16.72 + 8.36 um plus three channels of 14 um, one for each encode pair and one in front of the
+sample table, which is 117 um of the 125 um of the western two thirds. The south row needs 4 x 8.36 um plus two
+channels of 14 um, 61 um of the 94 um of the western half. The outline is recomputed from the first synthesis and
+frozen at RTL freeze.
 
 Power enters from the chip's bump array above the block, with VDD and VSS bumps alternating on a 40 um pitch. The grid
 has M1 and M2 rails, M5 and M6 straps that also cover the macros' M4 pins, M7 straps, and M8 and M9 straps under the
