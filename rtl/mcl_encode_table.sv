@@ -33,6 +33,8 @@ module mcl_encode_table (
   assign table_write    = install_access && install_write;
   assign table_address  = install_grant ? install_address : lookup_address;
 
+  port_conflict : assert property (@(posedge clk) disable iff (!reset_n) !(lookup_enable && install_grant));
+
   mcl_sram_256x64 u_table (
     .clk        (clk),
     .enable     (table_enable),

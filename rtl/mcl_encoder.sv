@@ -120,6 +120,8 @@ module mcl_encoder (
     end
   end
 
+  ingress_overflow : assert property (@(posedge clk) disable iff (!reset_n) !(line_accepted && ingress_valid));
+
   mcl_clock_gate u_ingress_gate (
     .clk         (clk),
     .enable      (line_accepted),

@@ -38,6 +38,9 @@ module mcl_sampler (
   // one line in 64, counted from the core reset
   assign choose = line_accepted && (line_index == 6'd0) && sample_enable && sampling_allowed && !sample_full;
 
+  // 64 accepted lines take at least 512 cycles, far longer than one sampled line
+  choice_while_busy : assert property (@(posedge clk) disable iff (!reset_n) !(choose && sampler_busy));
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       line_index   <= 6'd0;
