@@ -80,7 +80,8 @@ module mcl_encoder (
   logic         pack_valid;
   logic [2:0]   pack_index;
   logic         pack_generation;
-  logic         pack_load;
+  logic         pair_load;
+  logic         merge_load;
   logic [127:0] packed_half [2];
   logic [8:0]   packed_count [2];
 
@@ -296,20 +297,22 @@ module mcl_encoder (
   end
 
   // bit packers
-  assign pack_load = advance && code_valid;
+  assign pair_load  = advance && code_valid;
+  assign merge_load = advance && pack_valid && (pack_index != 3'd7);
 
   for (genvar h = 0; h < 2; h++) begin : g_packer
     mcl_bit_packer u_packer (
       .clk         (clk),
       .test_enable (test_enable),
-      .load        (pack_load),
+      .pair_load   (pair_load),
       .first       (code_index == 3'd0),
       .piece_even  (code_piece[2 * h]),
       .length_even (code_length[2 * h]),
       .piece_odd   (code_piece[2 * h + 1]),
       .length_odd  (code_length[2 * h + 1]),
-      .half        (packed_half[h]),
-      .count       (packed_count[h])
+      .merge_load  (merge_load),
+      .count       (packed_count[h]),
+      .half_next   (packed_half[h])
     );
   end
 
