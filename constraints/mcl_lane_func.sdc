@@ -1,0 +1,14 @@
+set clk_period 1000
+set reg_clk_period 10000
+
+source constraints/mcl_lane_clocks.tcl
+
+set host_budget 450
+set memory_budget 400
+set pass_budget 550
+set register_budget 4000
+set scan_budget [expr {0.4 * $clk_period}]
+source constraints/mcl_lane_ports.tcl
+
+set crossing_bound 1000
+source constraints/mcl_lane_crossings.tcl

@@ -1,0 +1,88 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+NUM_CORES ?= 4
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+SIGNOFF_CONFIG ?= $(PROJECT_DIR)/signoff/mcl_lane.toml
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on the command line. DFFHQx4 has no
+# scan twin, and without it Yosys maps every flop to DFFHQN, which the scan swap replaces by SDFH.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = mkdir -p $(FLOW_BUILD) && cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) \
+	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
+
+RESULTS = $(FLOW_BUILD)/results/asap7/mcl_lane/base
+REPORTS = $(FLOW_BUILD)/reports/asap7/mcl_lane/base
+LOGS = $(FLOW_BUILD)/logs/asap7/mcl_lane/base
+STAMPS = $(FLOW_BUILD)/stamps
+
+# Stages rerun when the content of their inputs changes, never by file dates, so each stamp is named
+# by a hash of its inputs and of the stamp of the stage before.
+digest = $(shell cat $(1) | sha256sum | cut -c1-16)
+SYNTH_INPUTS = $(RTL_FILES) $(FLOW_DIR)/config.mk $(wildcard $(PROJECT_DIR)/constraints/*)
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,floorplan.py place_pins.tcl place_macros.tcl \
+	post_floorplan.tcl scan_swap.tcl pass_bands.tcl pdn.tcl parasitics.tcl)
+GLOBAL_PLACE_INPUTS = $(FLOW_DIR)/config.mk
+PLACE_INPUTS = $(FLOW_DIR)/config.mk
+
+SYNTH_HASH := $(call digest,$(SYNTH_INPUTS)) $(shell echo '$(DONT_USE) $(FLOW_HOME)' | sha256sum | cut -c1-8)
+SYNTH_STAMP := $(STAMPS)/synth-$(subst $() ,-,$(SYNTH_HASH))
+FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(call digest,$(FLOORPLAN_INPUTS))-$(notdir $(SYNTH_STAMP))
+GLOBAL_PLACE_STAMP := $(STAMPS)/global_place-$(call digest,$(GLOBAL_PLACE_INPUTS))-$(notdir $(FLOORPLAN_STAMP))
+PLACE_STAMP := $(STAMPS)/place-$(call digest,$(PLACE_INPUTS))-$(notdir $(GLOBAL_PLACE_STAMP))
+
+.PHONY: synth floorplan global_place place ci-place check-placed check-floorplan signoff-early flow-clean
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+global_place: $(GLOBAL_PLACE_STAMP)
+place: $(PLACE_STAMP)
+
+$(SYNTH_STAMP):
+	mkdir -p $(FLOW_BUILD) $(STAMPS)
+	rm -f $(STAMPS)/*
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	rm -f $(STAMPS)/floorplan-* $(STAMPS)/global_place-* $(STAMPS)/place-*
+	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(RESULTS)/1_2_yosys.v \
+		--platform $(FLOW_HOME)/platforms/asap7 --out $(FLOW_BUILD)/floorplan
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+$(GLOBAL_PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	rm -f $(STAMPS)/global_place-* $(STAMPS)/place-*
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
+	rm -f $(STAMPS)/place-*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# continuous integration: through global placement, then the checks
+ci-place: global_place
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check-placed check-floorplan signoff-early PLACED_DB=$(RESULTS)/3_3_place_gp.odb
+
+PLACED_DB ?= $(RESULTS)/3_5_place_dp.odb
+
+check-placed:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/check_placed.tcl RUN_LOG_NAME_STEM=check_placed PLACED_DB=$(PLACED_DB)
+
+check-floorplan:
+	cd $(PROJECT_DIR) && openroad -python -exit scripts/check_floorplan.py --db $(PLACED_DB) \
+		--config $(FLOW_DIR)/config.mk --dont-use '$(DONT_USE)'
+
+signoff-early:
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
