@@ -72,10 +72,16 @@ module mcl_encoder (
   logic [2:0]   code_index;
   logic         code_generation;
   logic         code_clk;
+  logic         hit [4];
+  logic [11:0]  code_left [4];
+  logic [27:0]  escape_piece [4];
+  logic         code_hit [4];
+  logic [11:0]  code_word [4];
+  logic [3:0]   code_bits [4];
+  logic [27:0]  code_escape [4];
+  logic [3:0]   code_escape_length;
   logic [27:0]  piece [4];
   logic [4:0]   piece_length [4];
-  logic [27:0]  code_piece [4];
-  logic [4:0]   code_length [4];
 
   logic         pack_valid;
   logic [2:0]   pack_index;
@@ -247,29 +253,18 @@ module mcl_encoder (
     read_symbol <= hash_symbol;
   end
 
-  // tag compare and code selection
+  // tag compare
   assign line_escape_code   = read_generation ? escape_code[23:12] : escape_code[11:0];
   assign line_escape_length = read_generation ? escape_length[7:4] : escape_length[3:0];
   assign escape_left        = 12'({line_escape_code, 12'd0} >> line_escape_length);
 
   for (genvar t = 0; t < 4; t++) begin : g_select
-    logic        hit;
-    logic [11:0] code_left;
     logic [27:0] literal_left;
 
-    assign hit          = (entry[t][3:0] != 4'd0) && (entry[t][31:16] == read_symbol[t]);
-    assign code_left    = 12'({entry[t][15:4], 12'd0} >> entry[t][3:0]);
-    assign literal_left = {read_symbol[t], 12'd0} >> line_escape_length;
-
-    always_comb begin
-      if (hit) begin
-        piece[t]        = {code_left, 16'd0};
-        piece_length[t] = {1'b0, entry[t][3:0]};
-      end else begin
-        piece[t]        = {escape_left, 16'd0} | literal_left;
-        piece_length[t] = {1'b1, line_escape_length};
-      end
-    end
+    assign hit[t]          = (entry[t][3:0] != 4'd0) && (entry[t][31:16] == read_symbol[t]);
+    assign code_left[t]    = 12'({entry[t][15:4], 12'd0} >> entry[t][3:0]);
+    assign literal_left    = {read_symbol[t], 12'd0} >> line_escape_length;
+    assign escape_piece[t] = {escape_left, 16'd0} | literal_left;
   end
 
   always_ff @(posedge clk) begin
@@ -284,6 +279,7 @@ module mcl_encoder (
     end
   end
 
+  // hit and both candidates registered, the choice is made ahead of the packers
   mcl_clock_gate u_code_gate (
     .clk         (clk),
     .enable      (advance && read_valid),
@@ -292,8 +288,25 @@ module mcl_encoder (
   );
 
   always_ff @(posedge code_clk) begin
-    code_piece  <= piece;
-    code_length <= piece_length;
+    for (int t = 0; t < 4; t++) begin
+      code_hit[t]    <= hit[t];
+      code_word[t]   <= code_left[t];
+      code_bits[t]   <= entry[t][3:0];
+      code_escape[t] <= escape_piece[t];
+    end
+    code_escape_length <= line_escape_length;
+  end
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      if (code_hit[t]) begin
+        piece[t]        = {code_word[t], 16'd0};
+        piece_length[t] = {1'b0, code_bits[t]};
+      end else begin
+        piece[t]        = code_escape[t];
+        piece_length[t] = {1'b1, code_escape_length};
+      end
+    end
   end
 
   // bit packers
@@ -306,10 +319,10 @@ module mcl_encoder (
       .test_enable (test_enable),
       .pair_load   (pair_load),
       .first       (code_index == 3'd0),
-      .piece_even  (code_piece[2 * h]),
-      .length_even (code_length[2 * h]),
-      .piece_odd   (code_piece[2 * h + 1]),
-      .length_odd  (code_length[2 * h + 1]),
+      .piece_even  (piece[2 * h]),
+      .length_even (piece_length[2 * h]),
+      .piece_odd   (piece[2 * h + 1]),
+      .length_odd  (piece_length[2 * h + 1]),
       .merge_load  (merge_load),
       .count       (packed_count[h]),
       .half_next   (packed_half[h])
