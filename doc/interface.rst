@@ -293,7 +293,10 @@ A read of a line during an install
 A write of a line during an install
    The encoder is frozen during the third pass, about 520 cycles, and ``host_wr_ready`` stays low once its ingress
    register is full. A line whose encoding began before ``G`` flips is encoded with the old generation and carries it
-   in its header, and a line that begins after the flip uses the new one.
+   in its header, and a line that begins after the flip uses the new one. A line held in the encoder by back-pressure
+   from before one rebuild until the third pass of the next one would be encoded with a mix of old and new codes of
+   its generation, so software must not start a rebuild while a line accepted before the previous rebuild is still
+   held.
 
 Back-pressure during a freeze
    A freeze by the rebuild and a freeze by a full skid line add up. The pipeline moves only when neither holds it, and
