@@ -18,12 +18,25 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "mcl_lane_tb",
-    "files": ["tb/mcl_lane_tb.sv"],
+    "files": ["tb/mcl_lane_model_pkg.sv", "tb/mcl_lane_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ps/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=rebuild_load",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=registers",
+      "+test=passthrough",
+      "+test=case +case=tests/cases/basic.hex",
+      "+test=case +case=tests/cases/full_table.hex",
+      "+test=case +case=tests/cases/dominant.hex",
+      "+test=case +case=tests/cases/corrupt.hex",
+      "+test=mixed"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mcl_model.py",

@@ -1,0 +1,279 @@
+Verification of mcl_lane
+========================
+
+The self-checking testbench ``mcl_lane_tb`` drives every port of ``mcl_lane`` and judges every output in every
+cycle in which the interface specification defines it. It was written from the specification and the interface
+specification alone. Its expected values come from a reference model in ``tb/mcl_lane_model_pkg.sv`` that follows the
+specification's hash, sampler, rebuild arithmetic, line format and decode rules, and from the directed case files that
+the Python model writes. The bench has twelve runs, selected by plusargs. Together they take about 20 s in Verilator.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tb/mcl_lane_tb.sv``
+     - top module ``mcl_lane_tb``: clocks, stream sources and sinks, monitors, register port, runs, case interpreter
+   * - ``tb/mcl_lane_model_pkg.sv``
+     - reference model: sample table, code tables of both generations, encoder, decoder
+   * - ``tb/run.sh``
+     - builds the bench into ``build/tb/`` with Verilator and runs the runs named on its command line
+
+``clk`` runs at the period given by ``+period_ns=`` (1.0 ns by default) and ``reg_clk`` at 10 ns, with its first
+rising edge 3.37 ns into the run, so the edges of the two clocks never coincide. The timescale is 1 ps.
+
+Inputs are driven and outputs are judged at the falling edge of ``clk``, half a period away from the edges at which
+transfers happen. A planned input transfer is taken at the next rising edge only if ``rst_n`` is still high then. The
+register port is driven at the falling edge of ``reg_clk`` and judged a quarter period after its rising edge. No
+``$urandom`` is used. A fixed xorshift generator makes every run repeat exactly, whatever seeds a simulator gives.
+
+Each stream has a source queue and a queue of lines in flight. At an input transfer the model predicts the outcome:
+one image for a write (two while a rebuild may flip the generation) and one result for a read (two while an install
+may be on either side of the clear or of the flip). At an output transfer the line at the head must match a
+prediction and, in case runs, the case file's expectation. Images that the lane wrote are kept by tag, and later
+reads of them must return the line that was written.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - order and tags
+     - each output line is the oldest line in flight of its direction, with its tag
+   * - content
+     - ``mem_wr`` header and image and ``host_rd`` error and data equal the prediction
+   * - line format
+     - a raw line has header ``00`` and the host's data, a compressed line has ``data[511:256]`` zero, a line with
+       ``host_rd_error`` has zero data
+   * - holding
+     - while valid is high without ready, valid stays high and tag, header, data and error hold
+   * - no spurious line
+     - an output valid with no line in flight fails, which also covers the valids in and after a core reset
+   * - latency
+     - no line leaves before 13 (write) or 20 (read) cycles, and exactly then when its output has been ready for 40
+       or 48 cycles and no rebuild runs
+   * - line rate
+     - an input accepts lines at least 8 cycles apart, and exactly 8 apart while the next line waits and its
+       direction is uncontended
+   * - registered outputs
+     - every stream output and ``pass_out`` changes only at a rising edge of ``clk``, ``reg_ack`` and ``reg_rdata``
+       only at a rising edge of ``reg_clk``
+   * - readies in reset
+     - ``host_wr_ready`` and ``mem_rd_ready`` are low 1 ps after ``rst_n`` falls and at every falling edge until 256
+       cycles after ``rst_n`` rises
+   * - pass-through
+     - ``pass_out`` equals ``pass_in`` of two cycles before, in every cycle from the third, through both resets
+   * - scan
+     - ``scan_out`` is 0 while ``scan_en`` is 0
+   * - register handshake
+     - ``reg_ack`` rises only while ``reg_req`` is high, falls only after ``reg_req`` has fallen (outside resets), and
+       ``reg_rdata`` holds while ``reg_ack`` is high
+   * - counters
+     - ``COMPRESSED_LINES``, ``RAW_LINES``, ``DECODED_LINES``, ``ERROR_LINES``, ``SAMPLED_LINES``, ``SAMPLE_COUNT``
+       and ``STATUS`` equal the bench's own counts at every quiet point where a run reads them
+   * - watchdog
+     - a run fails when it passes its cycle limit, when an input waits 20,000 cycles or when lines in flight make no
+       progress for 30,000 cycles
+
+A rebuild is started by a ``CONTROL`` write and followed by polling ``STATUS``. While it is busy, ``STATUS`` must
+show the generation being installed as not installed until ``G`` flips, and as installed after. The rebuild must end
+within 20,000 cycles and flip ``G``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - checks
+     - figures
+   * - ``+test=workload``
+     - Raw lines before any rebuild, read back with either generation bit. Training on skewed data with sampling on,
+       a rebuild while quiet, then 2,000 lines in each direction at full rate with both outputs always ready. Writes
+       are fresh lines (about nine in ten compressible), reads are images that the lane wrote earlier. The sustained
+       window must not be slower than 8 cycles per line in either direction.
+     - ``write_cycles_per_line``, ``read_cycles_per_line``, ``read_latency_cycles`` (largest uncontended latency from
+       the ``mem_rd`` transfer to the edge that raises ``host_rd_valid`` with the line)
+   * - ``+test=backpressure``
+     - 1,400 lines in each direction with random gaps on both inputs and ready patterns on both outputs that
+       alternate free, choppy and stalled stretches of up to 430 cycles. Each direction's latency and rate are held
+       exact whenever its own output is free, so a stall of one direction that slows the other fails.
+     -
+   * - ``+test=rebuild_load``
+     - Three rebuilds from different data, so that both generations are installed with different tables. The third
+       runs under full read and write load, with reads of both generations and of raw lines. Lines of ``G`` decode
+       correctly throughout, lines of the generation being installed return ``host_rd_error`` during the install,
+       and each write carries the old or the new generation, never the old after the new. The longest ``host_wr``
+       stall must lie between 256 and 1,000 cycles (the third pass), the rebuild must take under 5,000 cycles and
+       no read may wait over 1,000. Old lines of the reinstalled generation are read afterwards and decode as the
+       new tables define.
+     - ``encoder_freeze_cycles``, ``rebuild_read_latency_cycles``, ``rebuild_cycles``
+   * - ``+test=core_reset``
+     - Five core resets in mid-traffic with both input valids held high, asserted 1 ps, 37 ps, a quarter period and
+       just under a period after a rising edge, and after a falling edge. Four of them follow an edge that raised a
+       ready. Readies fall with ``rst_n``, no input transfer completes in reset, output valids are low from the first
+       edge, ``STATUS`` reads 0 from a register access raised as the reset ends, the held input lines are taken
+       within 300 cycles of the release, and counters, ``CONTROL``, ``S`` and both generations are cleared, so old
+       compressed lines read back with ``host_rd_error``.
+     -
+   * - ``+test=reg_reset``
+     - A reset of each domain alone in each phase (A request, B acknowledged, C release, D idle) of a register write
+       and of a register read, with both streams running. The outcome table of the interface specification is
+       checked: no second access after a core reset, a read acknowledged after a core reset returns 0, ``reg_ack``
+       and ``reg_rdata`` cleared by a register-domain reset and no acknowledge left over from before it, and a write
+       acknowledged before a register-domain reset performed. An access raised in the first cycle after each reset
+       ends is performed normally.
+     -
+   * - ``+test=registers``
+     - ``ID``, ``CONTROL`` bits, every unmapped address reads 0, writes to unmapped and read-only registers change
+       nothing, ``CONTROL.REBUILD`` ignored during initialization and while busy, ``SAMPLE_ENABLE`` written during a
+       rebuild taking effect at once, counters against the bench's counts, and a rebuild with nothing sampled, after
+       which every line stays raw.
+     -
+   * - ``+test=passthrough``
+     - ``pass_in`` random in every cycle, through a core reset and a register-domain reset, and held still for a
+       stretch.
+     -
+   * - ``+test=case +case=tests/cases/basic.hex``
+     - Raw lines before any rebuild, training, rebuild, compressed images and decoded reads against the model.
+     -
+   * - ``+test=case +case=tests/cases/full_table.hex``
+     - A full table of 256 values with a short escape, lines of the first and last ranked values.
+     -
+   * - ``+test=case +case=tests/cases/dominant.hex``
+     - One dominant value sampled until ``SAMPLE_FULL``, rebuild, and its lines compressed to the model's image.
+       This run takes about 1.05 million cycles.
+     -
+   * - ``+test=case +case=tests/cases/corrupt.hex``
+     - Corrupt compressed lines, raw lines with header bit 1 set, and lines of an uninstalled generation.
+     -
+   * - ``+test=mixed``
+     - Halves built from the trained table whose first 15 codes end exactly on bit 128, whose 16 codes end exactly on
+       bit 128, and whose 16th code or literal runs past bit 128, in either half. Then random traffic with
+       back-pressure, images with one flipped bit, random compressed images of either generation, raw lines with
+       header bit 1 set, a register-domain reset and a core reset in mid-traffic.
+     -
+
+The workload run is the one for power. Its activity is mostly compressible writes and decoded reads at full rate,
+with about one line in ten raw and ``pass_in`` changing in one cycle of four.
+
+Case files
+----------
+
+A case file is written by ``model/make_cases.py`` and read with ``$readmemh`` into up to 4,096 words of 532 bits. Each
+line of the file holds one word as 133 hexadecimal digits, most significant first, laid out as ``{op[3:0],
+arg[15:0], data[511:0]}``. The first line is a comment that names the generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - name
+     - action of the bench
+   * - 0x0
+     - END
+     - drain both directions, check that nothing more leaves, compare the counters
+   * - 0x1
+     - WRITE
+     - give one line on ``host_wr`` with tag ``arg`` and data ``data``
+   * - 0x2
+     - REPEAT
+     - give the previous WRITE line ``data[31:0]`` more times, back to back
+   * - 0x3
+     - SAMPLE
+     - drain, then write ``CONTROL.SAMPLE_ENABLE`` from ``data[0]``
+   * - 0x4
+     - REBUILD
+     - drain, write ``CONTROL.REBUILD`` and poll ``STATUS`` until ``REBUILD_BUSY`` clears
+   * - 0x5
+     - EXPECT_WR
+     - the preceding WRITE must leave with header ``arg[1:0]`` and image ``data``
+   * - 0x6
+     - READ
+     - give one line on ``mem_rd`` with header ``arg[1:0]``, tag ``arg[15:2]`` and data ``data``
+   * - 0x7
+     - EXPECT_RD
+     - the preceding READ must leave with ``host_rd_error`` equal to ``arg[0]`` and data ``data``
+   * - 0x8
+     - EXPECT_REG
+     - drain, read register ``arg[7:0]`` and compare it with ``data[31:0]``
+   * - 0x9
+     - RESET
+     - hold ``rst_n`` low for ``data[7:0]`` cycles (at least 2) and wait for ``INIT_DONE``
+
+Consecutive WRITE and REPEAT words, and consecutive READ words, go out at full rate, and the two streams run
+independently. Every case starts with a core reset and ``SAMPLE_ENABLE`` at 0, so the first line written has sampler
+index 0, and every WRITE and REPEAT copy advances the index. The bench's own model runs beside the case and must agree
+with it on every line, the unchecked REPEAT copies included.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - run
+     - message on failure or success
+   * - R1
+     - ``test=case,case=tests/cases/full_table.hex``, and ``test=rebuild_load`` for reads of both generations
+     - ``host_rd tag ...: ... case expects ...``
+   * - R2
+     - ``test=reg_reset``
+     - ``R2 core reset in phase B of a register write: ...``, and ``R2 core/write/1: outcome as specified`` on
+       success
+   * - R3
+     - ``test=workload``, ``test=registers``, ``test=case,case=tests/cases/basic.hex`` and
+       ``test=case,case=tests/cases/corrupt.hex``
+     - ``R3: a raw line read before any rebuild came back with host_rd_error``
+   * - R4
+     - ``test=case,case=tests/cases/dominant.hex``
+     - ``register 02 reads ..., case expects ...`` and ``mem_wr tag ...: ... case expects ...``
+   * - R5
+     - every run, as a functional check only
+     - ``R5: reg_ack or reg_rdata changed away from a reg_clk edge``
+   * - R6
+     - ``test=workload``, as a functional check only
+     - ``FIGURE read_cycles_per_line``, which is 8.0 only if each way resolves two codes per cycle
+   * - R7
+     - ``test=rebuild_load``
+     - ``R7: encoder frozen N cycles during the rebuild, not about the third pass``
+   * - R8
+     - ``test=core_reset``, and every run that resets the core
+     - ``R8: host_wr_ready or mem_rd_ready still high after rst_n fell``
+   * - R9
+     - ``test=mixed`` and ``test=case,case=tests/cases/corrupt.hex``
+     - ``R9: ...`` from the boundary patterns, and the model comparison of each read
+
+The timing of R5 and R6 is judged by sign-off timing, not by the bench.
+
+Running
+-------
+
+``tb/run.sh`` takes runs as words without the plus signs, for example ``tb/run.sh test=workload "test=case
+case=tests/cases/basic.hex"``. It builds with the RTL files of ``design.json``, ``sim/sram/*.sv`` and
+``sim/cells/*.sv``, runs each run with ``+period_ns=1.0``, prints its verdict, time and figures, keeps its log in
+``build/tb/``, and exits with an error when any run fails. ``signoff run signoff/mcl_lane.toml --only design,bench``
+runs the same twelve runs.
+
+Not checked
+-----------
+
+- Counter wrap at 2^32, and ``SAMPLE_FULL`` outside the dominant case.
+- The shift mode. ``scan_en`` stays 0, and scan chains are checked by the scan shift simulation.
+- Exact latency of lines that waited behind a stall or a rebuild freeze. Only the lower bound and the order hold for
+  them.
+- The cycle of the generation flip and of the clear of ``installed[!G]``. A line near either may take either side.
+- Which line the sampler takes next after ``SAMPLE_ENABLE`` is written under traffic. The register-domain cases of
+  ``test=reg_reset`` do that, and that run then stops comparing ``SAMPLE_COUNT`` and ``SAMPLED_LINES`` until its next
+  core reset.
+- A read of a line of ``!G`` that is still in the decoder when the fourth pass begins, whose payload is not defined.
+- Whether a write in phase A of a register access was performed before a reset of either side.
+- The ECO revision's install behaviour, which has its own runs.
