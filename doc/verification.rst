@@ -134,15 +134,16 @@ Runs
    * - ``+test=registers``
      - ``ID``, ``CONTROL`` bits, every unmapped address reads 0, writes to unmapped and read-only registers change
        nothing, ``CONTROL.REBUILD`` ignored during initialization and while busy, ``SAMPLE_ENABLE`` written during a
-       rebuild taking effect at once, counters against the bench's counts, and a rebuild with nothing sampled, after
-       which every line stays raw.
+       rebuild taking effect at once, lines accepted during a rebuild not sampled but counted by the 64-line index,
+       counters against the bench's counts, and a rebuild with nothing sampled, after which every line stays raw.
      -
    * - ``+test=passthrough``
      - ``pass_in`` random in every cycle, through a core reset and a register-domain reset, and held still for a
        stretch.
      -
    * - ``+test=case +case=tests/cases/basic.hex``
-     - Raw lines before any rebuild, training, rebuild, compressed images and decoded reads against the model.
+     - Raw lines before any rebuild, training, two rebuilds, compressed images, decoded reads of both generations
+       and a core reset, against the model.
      -
    * - ``+test=case +case=tests/cases/full_table.hex``
      - A full table of 256 values with a short escape, lines of the first and last ranked values.
@@ -216,6 +217,8 @@ with it on every line, the unchecked REPEAT copies included.
 Review findings
 ---------------
 
+Runs are named below as the sign-off bench check names them, from their plusargs with the case file's base name.
+
 .. list-table::
    :header-rows: 1
 
@@ -223,18 +226,18 @@ Review findings
      - run
      - message on failure or success
    * - R1
-     - ``test=case,case=tests/cases/full_table.hex``, and ``test=rebuild_load`` for reads of both generations
+     - ``test=case,case=full_table.hex``, and ``test=rebuild_load`` for reads of both generations
      - ``host_rd tag ...: ... case expects ...``
    * - R2
      - ``test=reg_reset``
      - ``R2 core reset in phase B of a register write: ...``, and ``R2 core/write/1: outcome as specified`` on
        success
    * - R3
-     - ``test=workload``, ``test=registers``, ``test=case,case=tests/cases/basic.hex`` and
-       ``test=case,case=tests/cases/corrupt.hex``
+     - ``test=workload``, ``test=registers``, ``test=case,case=basic.hex`` and
+       ``test=case,case=corrupt.hex``
      - ``R3: a raw line read before any rebuild came back with host_rd_error``
    * - R4
-     - ``test=case,case=tests/cases/dominant.hex``
+     - ``test=case,case=dominant.hex``
      - ``register 02 reads ..., case expects ...`` and ``mem_wr tag ...: ... case expects ...``
    * - R5
      - every run, as a functional check only
@@ -249,7 +252,7 @@ Review findings
      - ``test=core_reset``, and every run that resets the core
      - ``R8: host_wr_ready or mem_rd_ready still high after rst_n fell``
    * - R9
-     - ``test=mixed`` and ``test=case,case=tests/cases/corrupt.hex``
+     - ``test=mixed`` and ``test=case,case=corrupt.hex``
      - ``R9: ...`` from the boundary patterns, and the model comparison of each read
 
 The timing of R5 and R6 is judged by sign-off timing, not by the bench.

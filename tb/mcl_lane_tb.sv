@@ -1484,9 +1484,13 @@ module mcl_lane_tb;
       ready_mode = (round % 2 == 0) ? 1 : 0;
       reset_traffic(40);
       wait_cycles(120 + random_below(200));
-      if (!write_presenting || !read_presenting) begin
-        wait_cycles(3);
+      if (write_source.size() == 0) begin
+        push_write_line(workload_line(0));
       end
+      if (read_source.size() == 0) begin
+        push_read_line(next_tag, 2'b00, random_line());
+      end
+      wait_cycles(1);
       count_writes = 0;
       count_reads = 0;
       core_reset(2 + random_below(20), offsets[round], round != 2);
@@ -1576,17 +1580,18 @@ module mcl_lane_tb;
       reg_expect(ADDRESS_CONTROL, 32'h0, {what, ", CONTROL"});
     end else begin
       register_reset(3);
-      // the register side must not acknowledge anything left from before its reset
-      /*verilator unroll_disable*/
-      for (int i = 0; i < 12; i++) begin
-        @(negedge reg_clk);
-        if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) begin
-          fail($sformatf("%s: reg_ack %b reg_rdata %h after the reset", what, reg_ack, reg_rdata));
-          break;
-        end
+
+      // raised in the first reg_clk cycle after the reset, and acknowledged only for itself
+      reg_raise(1'b0, write ? ADDRESS_CONTROL : ADDRESS_STATUS, 32'h0);
+      reg_wait_ack(1'b1, REG_TIMEOUT, seen);
+      if (!seen) begin
+        fail({what, ": the first access after the reset was not acknowledged"});
+        return;
       end
+      value = reg_rdata;
+      reg_req = 0;
+      reg_wait_ack(1'b0, REG_TIMEOUT, seen);
       if (write) begin
-        reg_read(ADDRESS_CONTROL, value);
         if (phase >= 1 && value !== 32'h1) begin
           fail($sformatf("%s: CONTROL reads %h, the write was performed before the reset", what, value));
         end else if (value[31:1] !== '0) begin
@@ -1594,6 +1599,9 @@ module mcl_lane_tb;
         end
         sample_enable_state = value[0];
         model.sample_enable = value[0];
+      end else if ((value & 32'hFFFFFFDF) !== (expected_status() & 32'hFFFFFFDF)) begin
+        fail($sformatf("%s: the first access after the reset returned %h, STATUS is %h", what, value,
+                       expected_status()));
       end
     end
   endtask
@@ -1668,6 +1676,7 @@ module mcl_lane_tb;
     int          duration;
     logic [31:0] value;
     logic [7:0]  address;
+    longint      busy_edge;
     edge_limit = 300000;
     start_up();
 
@@ -1732,6 +1741,7 @@ module mcl_lane_tb;
     check_registers("counters after traffic");
 
     // a second start while busy is ignored, SAMPLE_ENABLE takes effect at once
+    exact_mode = 0;
     model.rebuild_start();
     generation_epoch[1]++;
     rebuild_phase = 1;
@@ -1749,14 +1759,35 @@ module mcl_lane_tb;
     sample_enable_state = 1;
     model.sample_enable = 1;
     rebuild_phase = 2;
+
+    // lines accepted while busy are not sampled, and their index still counts
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 60; i++) begin
+      push_write_line(skewed_line(0));
+    end
     do begin
       reg_read(ADDRESS_STATUS, value);
+      if (value[3]) begin
+        busy_edge = edge_count;
+      end
     end while (value[3]);
+    if (write_source.size() != 0 || last_write_accept_edge >= busy_edge) begin
+      fail("lines meant for the rebuild were not all accepted while REBUILD_BUSY was seen");
+    end
     model.rebuild_end();
     rebuild_phase = 0;
     wait_cycles(3000);
+    exact_mode = 1;
     reg_expect(ADDRESS_STATUS, 32'h15, "CONTROL.REBUILD written while busy must be ignored");
     check_registers("after one rebuild");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 200; i++) begin
+      push_write_line(skewed_line(0));
+    end
+    wait_drained();
+    check_registers("sampling after a rebuild with lines accepted while busy");
+    set_sample_enable(0);
+    do_rebuild("rebuild after sampling resumed", duration);
 
     // a rebuild with nothing sampled installs an escape-only generation and lines stay raw
     set_sample_enable(0);
