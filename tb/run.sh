@@ -8,7 +8,7 @@ bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["
 mkdir -p "$build"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
-  --top-module mcl_lane_tb -Mdir "$build/obj" -o mcl_lane_tb \
+  --top-module mcl_lane_tb -Mdir "$build/obj" -o mcl_lane_tb -y rtl \
   $rtl sim/sram/*.sv sim/cells/*.sv $bench > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -n 30 "$build/build.log"
