@@ -22,7 +22,7 @@ plusargs, as the sign-off bench check names them.
      - serious
      - The rank base counts only codes other than the escape, with one definition shared by the rebuild and the
        decoder.
-     - Bench run ``test=case,case=tests/cases/full_table.hex``. Model test ``test_full_table_ranks``.
+     - Bench run ``test=case,case=full_table.hex``. Model test ``test_full_table_ranks``.
    * - R2
      - A core reset between the core's write and the requester dropping ``reg_req`` made the core perform the write
        again after the reset. A register-domain reset let an old access complete after it.
@@ -36,15 +36,15 @@ plusargs, as the sign-off bench check names them.
        flagged as an error by the generation check.
      - serious
      - Generation and code checks apply only to compressed lines. Raw lines pass unchanged whatever bit 1 holds.
-     - Bench run ``test=case,case=tests/cases/basic.hex`` (raw lines before any rebuild) and
-       ``test=case,case=tests/cases/corrupt.hex`` (raw line with header bit 1 set).
+     - Bench run ``test=case,case=basic.hex`` (raw lines before any rebuild) and
+       ``test=case,case=corrupt.hex`` (raw line with header bit 1 set).
    * - R4
      - Sampling all-zero traffic for 0.24 s saturated the count at 65,535 while the sampled-symbol total kept
        growing, so the escape weight became 14.9 M, zero got a 9-bit code and zero lines went raw.
      - serious
      - The sampled-symbol counter is 16 bits and sampling stops with a status bit at 65,504, so no count saturates
        and E = S - T is exact.
-     - Bench run ``test=case,case=tests/cases/dominant.hex``. Model test ``test_dominant_value``.
+     - Bench run ``test=case,case=dominant.hex``. Model test ``test_dominant_value``.
    * - R5
      - ``reg_addr`` with a 4.0 ns input delay under a 1.0 ns ``set_max_delay`` had at most -3.0 ns of slack, and
        ``reg_rdata`` from core flops the same.
@@ -80,7 +80,7 @@ plusargs, as the sign-off bench check names them.
        position 0 and decoded silently.
      - minor
      - A code that starts at 128 or later, or ends past 128, flags an error.
-     - Bench run ``test=case,case=tests/cases/corrupt.hex``. Model test ``test_decode_errors``.
+     - Bench run ``test=case,case=corrupt.hex``. Model test ``test_decode_errors``.
    * - R10
      - The ECO revision freezes decode one cycle in 33 during an install, so it cannot match the base revision in
        lockstep on install runs.
