@@ -92,6 +92,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {$open_pins} {
+  puts "$open_pins supply pins are off their nets"
+}
+
+# Before detailed placement the cells are off their rows, so the grid is traced to the macros, taps and
+# endcaps alone, in memory.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus NONE
+  }
+}
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     fail "$net grid: $message"

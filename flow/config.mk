@@ -42,6 +42,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_repair.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

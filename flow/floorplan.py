@@ -15,6 +15,7 @@ DIE_MARGIN = MACRO_GRID
 CHANNEL = 14.0
 BAND_DENSITY = 0.5
 BUMP_PITCH = 40.0
+DECODE_REGION = 36.0
 
 # Pins and routes of the pass-through bus stay clear of these straps, so the bus runs straight.
 STRAPS = {
@@ -144,7 +145,8 @@ def main():
     macro_area = sum(count * sizes[name][0] * sizes[name][1] for name, count in macro_count.items())
 
     # outline
-    # The north row needs the western two thirds of the width, and a smaller design gets a wider outline.
+    # The north row with the channel in front of the sample table needs the western two thirds of the width,
+    # and a smaller design gets a wider outline.
     channel = snap_up(CHANNEL, SITE_WIDTH)
     north_row = 3 * channel + 4 * encode_width + table_width
     core_area = (cell_area + macro_area) / UTILIZATION
@@ -157,10 +159,10 @@ def main():
     die_width = round(x1 + DIE_MARGIN, 3)
     die_height = round(y1 + DIE_MARGIN, 3)
 
-    # North row: encode tables in two facing pairs, then the sample table facing the open core to its east.
-    # The west end stays free for the host write registers and the register port.
+    # North row: encode tables in two facing pairs from the west corner, then the sample table facing the
+    # open core to its east.
     slots = []
-    x = x0 + channel
+    x = x0
     north = round(y1 - macro_height, 3)
     for pair in range(2):
         slots.append(("encode", 2 * pair, x, north, "MY"))
@@ -168,10 +170,10 @@ def main():
         slots.append(("encode", 2 * pair + 1, x, north, "R0"))
         x += encode_width
     slots.append(("sample", 0, x, north, "MY"))
-    sample_channel = x + table_width
+    sample_edge = x + table_width
 
-    # South row: the four dictionaries in two facing pairs, one pair for each decode way.
-    x = x0 + channel
+    # South row: the four dictionaries in two facing pairs from the west corner, one pair for each decode way.
+    x = x0
     for pair in range(2):
         slots.append(("dictionary", 2 * pair, x, y0, "MY"))
         x += table_width + channel
@@ -179,7 +181,7 @@ def main():
         x += table_width
 
     north_channels = [slot[2] + encode_width + channel / 2 for slot in slots if slot[0] == "encode" and slot[4] == "MY"]
-    north_channels.append(sample_channel + channel / 2)
+    north_channels.append(sample_edge + channel / 2)
     middle = (x0 + x1) / 2
     clock_x = min(north_channels, key=lambda position: abs(position - middle))
 
@@ -223,10 +225,18 @@ def main():
 
     # pass-through bands
     flop_width, _ = sizes["SDFHx1_ASAP7_75t_R"]
-    band_left = max(sample_channel, snap_down(pass_tracks[0][1] - 1.0, SITE_WIDTH))
+    band_left = max(sample_edge + channel, snap_down(pass_tracks[0][1] - 1.0, SITE_WIDTH))
     band_right = min(x1, snap_up(pass_tracks[-1][1] + 1.0, SITE_WIDTH))
     band_area = len(pass_in) * flop_width * ROW_HEIGHT / BAND_DENSITY
     band_height = snap_up(band_area / (band_right - band_left), ROW_HEIGHT)
+
+    # Each decode way keeps its next-position array and loop in a square east of the dictionaries, way 0 first.
+    south_end = max(slot[2] + table_width for slot in slots if slot[0] == "dictionary")
+    decode_regions = []
+    for way in range(2):
+        left = snap_up(south_end + 2.0 + way * (DECODE_REGION + 2.0), SITE_WIDTH)
+        bottom = snap_up(y0 + 4.0, ROW_HEIGHT)
+        decode_regions.append((way, left, bottom, left + DECODE_REGION, bottom + DECODE_REGION))
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -248,6 +258,10 @@ def main():
     lines.append("")
     lines.append(f"set pass_bands {{{{north {band_left:.3f} {y1 - band_height:.3f} {band_right:.3f} {y1:.3f}}} "
                  f"{{south {band_left:.3f} {y0:.3f} {band_right:.3f} {y0 + band_height:.3f}}}}}")
+    lines.append("set decode_regions {")
+    for way, left, bottom, right, top in decode_regions:
+        lines.append(f"  {{{way} {left:.3f} {bottom:.3f} {right:.3f} {top:.3f}}}")
+    lines.append("}")
     lines.append("")
     for layer, strap in STRAPS.items():
         values = " ".join(f"{key} {value}" for key, value in strap.items())

@@ -25,9 +25,10 @@ STAMPS = $(FLOW_BUILD)/stamps
 digest = $(shell cat $(1) | sha256sum | cut -c1-16)
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_DIR)/config.mk $(wildcard $(PROJECT_DIR)/constraints/*)
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,floorplan.py place_pins.tcl place_macros.tcl \
-	post_floorplan.tcl scan_swap.tcl pass_bands.tcl pdn.tcl parasitics.tcl)
-GLOBAL_PLACE_INPUTS = $(FLOW_DIR)/config.mk
-PLACE_INPUTS = $(FLOW_DIR)/config.mk
+	post_floorplan.tcl scan_swap.tcl pass_bands.tcl decode_regions.tcl pdn.tcl parasitics.tcl)
+GLOBAL_PLACE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/post_repair.tcl $(FLOW_DIR)/join_regions.tcl \
+	$(FLOW_DIR)/connect_supplies.tcl $(FLOW_DIR)/repair_placed.tcl $(FLOW_DIR)/join_regions.tcl
+PLACE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/repair_placed.tcl $(FLOW_DIR)/join_regions.tcl
 
 SYNTH_HASH := $(call digest,$(SYNTH_INPUTS)) $(shell echo '$(DONT_USE) $(FLOW_HOME)' | sha256sum | cut -c1-8)
 SYNTH_STAMP := $(STAMPS)/synth-$(subst $() ,-,$(SYNTH_HASH))
@@ -35,7 +36,7 @@ FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(call digest,$(FLOORPLAN_INPUTS))-$(notd
 GLOBAL_PLACE_STAMP := $(STAMPS)/global_place-$(call digest,$(GLOBAL_PLACE_INPUTS))-$(notdir $(FLOORPLAN_STAMP))
 PLACE_STAMP := $(STAMPS)/place-$(call digest,$(PLACE_INPUTS))-$(notdir $(GLOBAL_PLACE_STAMP))
 
-.PHONY: synth floorplan global_place place ci-place check-placed check-floorplan signoff-early flow-clean
+.PHONY: synth floorplan global_place place ci-place check-placed check-floorplan signoff-early timing-report flow-clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -63,16 +64,19 @@ $(GLOBAL_PLACE_STAMP): | $(FLOORPLAN_STAMP)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
+# Timing repair follows detailed placement, and its result stands as the placed database for the clock tree.
 $(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
 	rm -f $(STAMPS)/place-*
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/repair_placed.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	touch $@
 
 # continuous integration: through global placement, then the checks
 ci-place: global_place
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-placed check-floorplan signoff-early PLACED_DB=$(RESULTS)/3_3_place_gp.odb
 
-PLACED_DB ?= $(RESULTS)/3_5_place_dp.odb
+PLACED_DB ?= $(RESULTS)/3_6_place_repair_timing.odb
 
 check-placed:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/check_placed.tcl RUN_LOG_NAME_STEM=check_placed PLACED_DB=$(PLACED_DB)
@@ -83,6 +87,13 @@ check-floorplan:
 
 signoff-early:
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
+
+# placed timing at both corners, with the worst paths grouped by register bank
+TIMING_REPORTS ?= $(FLOW_BUILD)/timing
+timing-report:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_timing.tcl RUN_LOG_NAME_STEM=report_timing \
+		PLACED_DB=$(PLACED_DB) TIMING_REPORTS=$(TIMING_REPORTS)
+	$(PYTHON) $(FLOW_DIR)/timing_triage.py $(TIMING_REPORTS)/setup_slow.txt | tee $(TIMING_REPORTS)/triage.txt
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -6,3 +6,4 @@ sta::clear_sta
 read_sdc $::env(FLOW_SDC)
 
 source $::env(FLOW_SCRIPTS)/pass_bands.tcl
+source $::env(FLOW_SCRIPTS)/decode_regions.tcl

@@ -19,7 +19,24 @@ report_checks -path_delay max -corner slow -group_path_count 400 -endpoint_path_
   > $reports/setup_slow.txt
 report_checks -path_delay min -corner fast -group_path_count 100 -endpoint_path_count 1 -format full {*}$fields \
   > $reports/hold_fast.txt
-report_checks -path_delay max -corner slow -from [all_inputs] -group_path_count 40 -endpoint_path_count 1 \
-  -format full {*}$fields > $reports/setup_inputs.txt
-report_checks -path_delay max -corner slow -to [all_outputs] -group_path_count 40 -endpoint_path_count 1 \
-  -format full {*}$fields > $reports/setup_outputs.txt
+
+# worst path of each interface
+set ports [open $reports/setup_ports.txt w]
+close $ports
+foreach pattern {host_wr_* host_rd_* mem_wr_* mem_rd_* pass_in* pass_out* reg_* scan_*} {
+  set inputs [get_ports -quiet $pattern -filter "direction == input"]
+  set outputs [get_ports -quiet $pattern -filter "direction == output"]
+  if {[llength $inputs]} {
+    report_checks -path_delay max -corner slow -from $inputs -format full {*}$fields >> $reports/setup_ports.txt
+  }
+  if {[llength $outputs]} {
+    report_checks -path_delay max -corner slow -to $outputs -format full {*}$fields >> $reports/setup_ports.txt
+  }
+}
+
+# decode loop: each way's offset registers through both selections and back
+set loop_registers [get_cells -quiet {*.u_loop.offset*}]
+if {[llength $loop_registers]} {
+  report_checks -path_delay max -corner slow -from $loop_registers -to $loop_registers -group_path_count 8 \
+    -endpoint_path_count 1 -format full {*}$fields > $reports/setup_loop.txt
+}

@@ -1,0 +1,2 @@
+# cells added by the resizer get their supply pins here
+global_connect

@@ -1,0 +1,2 @@
+source $::env(FLOW_SCRIPTS)/join_regions.tcl
+global_connect

@@ -1,0 +1,16 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_5_place_dp.odb 3_place.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+estimate_parasitics -placement
+repair_timing -repair_tns 100 -verbose
+
+source $::env(FLOW_SCRIPTS)/join_regions.tcl
+detailed_placement
+global_connect
+utl::info FLW 909 "Placement violations [check_placement -verbose]."
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(RESULTS_DIR)/3_6_place_repair_timing.odb

@@ -1,0 +1,38 @@
+Runs
+====
+
+Each run is recorded here with the stage that it reached. Timing is setup at the slow corner and hold at the fast
+corner of the ``func`` constraints, from the placement parasitics of the flow, so it is an estimate until extraction.
+SRAM figures rest on the typical-only fakeram views and are estimates. Area is the standard-cell area with taps, and
+cells count placed standard cells without taps and endcaps. No run has been routed yet, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+     - placement overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - `01 <01_first_placement.rst>`_
+     - detailed placement
+     - -212.0
+     - -639.5
+     - +5.3
+     - 0.194
+     - not routed
+     - 10,807
+     - 73,789
+   * - `02 <02_placement_repair.rst>`_
+     - placement timing repair
+     - -43.4
+     - -0.91
+     - +4.6
+     - 0.194
+     - not routed
+     - 10,820
+     - 73,842
