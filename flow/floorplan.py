@@ -230,12 +230,13 @@ def main():
     band_area = len(pass_in) * flop_width * ROW_HEIGHT / BAND_DENSITY
     band_height = snap_up(band_area / (band_right - band_left), ROW_HEIGHT)
 
-    # Each decode way keeps its next-position array and loop in a square east of the dictionaries, way 0 first.
+    # Each decode way keeps its next-position array and loop in a square east of the dictionaries, way 0 first,
+    # clear of the south pass-through band.
     south_end = max(slot[2] + table_width for slot in slots if slot[0] == "dictionary")
     decode_regions = []
     for way in range(2):
         left = snap_up(south_end + 2.0 + way * (DECODE_REGION + 2.0), SITE_WIDTH)
-        bottom = snap_up(y0 + 4.0, ROW_HEIGHT)
+        bottom = snap_up(y0 + band_height + 2.0, ROW_HEIGHT)
         decode_regions.append((way, left, bottom, left + DECODE_REGION, bottom + DECODE_REGION))
 
     out = Path(args.out)
