@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 
-proc instances_of {objects} {
+proc db_instances {objects} {
   set found {}
   foreach object $objects {
     dict set found [sta::sta_to_db_inst $object] 1
@@ -33,7 +33,7 @@ foreach region $decode_regions {
       lappend selections $cell
     }
   }
-  set members [instances_of [concat $loop $array $selections]]
+  set members [db_instances [concat $loop $array $selections]]
 
   set fence [odb::dbRegion_create $block decode_way_$way]
   odb::dbBox_create $fence [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \

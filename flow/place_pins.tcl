@@ -11,11 +11,13 @@ set pin_length 0.192
 set pin_width 0.024
 foreach pin $pin_plan {
   lassign $pin name edge layer position
-  switch $edge {
-    west  { set location [list 0 $position]; set size [list $pin_length $pin_width] }
-    east  { set location [list $die_x1 $position]; set size [list $pin_length $pin_width] }
-    north { set location [list $position $die_y1]; set size [list $pin_width $pin_length] }
-    south { set location [list $position 0]; set size [list $pin_width $pin_length] }
+  set locations [dict create west [list 0 $position] east [list $die_x1 $position] \
+    north [list $position $die_y1] south [list $position 0]]
+  set location [dict get $locations $edge]
+  if {$edge in {west east}} {
+    set size [list $pin_length $pin_width]
+  } else {
+    set size [list $pin_width $pin_length]
   }
   place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
 }
