@@ -230,6 +230,24 @@ def main():
     band_area = len(pass_in) * flop_width * ROW_HEIGHT / BAND_DENSITY
     band_height = snap_up(band_area / (band_right - band_left), ROW_HEIGHT)
 
+    # Stream registers stand in bands along their own pins, clear of the macro rows and the pass-through bands.
+    # A band takes two flops for each pin at half density, since a line is held in an ingress register and a copy.
+    port_bands = []
+    north_macros = y1 - macro_height
+    south_macros = y0 + macro_height
+    stream_bands = [
+        ("host_write", "host_wr_*", "in", "west", half, north_macros, len(host_write)),
+        ("host_read", "host_rd_*", "out", "west", south_macros, half, len(host_read)),
+        ("memory_write", "mem_wr_*", "out", "east", half, y1 - band_height - 1.0, len(memory_write)),
+        ("memory_read", "mem_rd_*", "in", "east", y0 + band_height + 1.0, half, len(memory_read)),
+    ]
+    for name, pattern, direction, edge, bottom, top, count in stream_bands:
+        bottom = snap_up(bottom, ROW_HEIGHT)
+        top = snap_down(top, ROW_HEIGHT)
+        depth = snap_up(2 * count * flop_width * ROW_HEIGHT / BAND_DENSITY / (top - bottom), SITE_WIDTH)
+        left, right = (x0, x0 + depth) if edge == "west" else (x1 - depth, x1)
+        port_bands.append((name, pattern, direction, left, bottom, right, top))
+
     # Each decode way keeps its next-position array and loop in a square east of the dictionaries, way 0 first,
     # clear of the south pass-through band.
     south_end = max(slot[2] + table_width for slot in slots if slot[0] == "dictionary")
@@ -257,8 +275,12 @@ def main():
         lines.append(f"  {{{role} {index} {x:.3f} {y:.3f} {orientation}}}")
     lines.append("}")
     lines.append("")
-    lines.append(f"set pass_bands {{{{north {band_left:.3f} {y1 - band_height:.3f} {band_right:.3f} {y1:.3f}}} "
-                 f"{{south {band_left:.3f} {y0:.3f} {band_right:.3f} {y0 + band_height:.3f}}}}}")
+    lines.append("set bands {")
+    lines.append(f"  {{pass_north pass_in* in {band_left:.3f} {y1 - band_height:.3f} {band_right:.3f} {y1:.3f}}}")
+    lines.append(f"  {{pass_south pass_out* out {band_left:.3f} {y0:.3f} {band_right:.3f} {y0 + band_height:.3f}}}")
+    for name, pattern, direction, left, bottom, right, top in port_bands:
+        lines.append(f"  {{{name} {pattern} {direction} {left:.3f} {bottom:.3f} {right:.3f} {top:.3f}}}")
+    lines.append("}")
     lines.append("set decode_regions {")
     for way, left, bottom, right, top in decode_regions:
         lines.append(f"  {{{way} {left:.3f} {bottom:.3f} {right:.3f} {top:.3f}}}")

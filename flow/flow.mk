@@ -25,7 +25,7 @@ STAMPS = $(FLOW_BUILD)/stamps
 digest = $(shell cat $(1) | sha256sum | cut -c1-16)
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_DIR)/config.mk $(wildcard $(PROJECT_DIR)/constraints/*)
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,floorplan.py place_pins.tcl place_macros.tcl \
-	post_floorplan.tcl scan_swap.tcl pass_bands.tcl decode_regions.tcl pdn.tcl parasitics.tcl)
+	post_floorplan.tcl scan_swap.tcl bands.tcl decode_regions.tcl pdn.tcl parasitics.tcl)
 GLOBAL_PLACE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/post_repair.tcl $(FLOW_DIR)/join_regions.tcl \
 	$(FLOW_DIR)/connect_supplies.tcl
 PLACE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/repair_placed.tcl $(FLOW_DIR)/join_regions.tcl

@@ -1,15 +1,15 @@
 # The resizer puts its buffers in no region, and legalization would push them out of a fence they serve, so a
-# cell whose every neighbour lies in one region joins it.
+# buffer or inverter whose every neighbour lies in one region joins it.
 set block [ord::get_db_block]
 set joined 0
 foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+  if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
     continue
   }
   set groups {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 64} {
       continue
     }
     foreach other [$net getITerms] {
@@ -24,4 +24,4 @@ foreach inst [$block getInsts] {
     incr joined
   }
 }
-utl::info FLW 908 "$joined cells joined the region of their neighbours."
+utl::info FLW 908 "$joined buffers joined the region of their neighbours."

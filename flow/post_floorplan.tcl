@@ -5,5 +5,5 @@ source $::env(FLOW_SCRIPTS)/scan_swap.tcl
 sta::clear_sta
 read_sdc $::env(FLOW_SDC)
 
-source $::env(FLOW_SCRIPTS)/pass_bands.tcl
+source $::env(FLOW_SCRIPTS)/bands.tcl
 source $::env(FLOW_SCRIPTS)/decode_regions.tcl
