@@ -9,7 +9,7 @@ module mcl_decode_loop (
   output logic [7:0]    second_end
 );
 
-  logic [127:0] next_column [8];
+  logic [7:0][127:0] next_column;
   logic [7:0]   first_result;
   logic [7:0]   second_result;
   logic [7:0]   offset_next;
@@ -20,9 +20,8 @@ module mcl_decode_loop (
     end
   end
 
-  // One offset copy per result bit keeps each select fan-out to one 128-entry column. The keep attribute stops
-  // synthesis from merging the copies back into one register.
-  (* keep *) logic [6:0] offset_copy [8];
+  // one offset copy per result bit, each selecting in its own column
+  logic [7:0][6:0] offset_copy;
   logic [7:0] offset;
 
   for (genvar b = 0; b < 8; b++) begin : g_bit
@@ -58,6 +57,8 @@ module mcl_decode_loop (
     .gated_clk   (gated_clk)
   );
 
+  // keep stops synthesis from merging the copies back into one register
+  (* keep *)
   always_ff @(posedge gated_clk) begin
     offset <= offset_next;
     for (int b = 0; b < 8; b++) begin
