@@ -46,6 +46,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_repair.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export PLACE_DENSITY = 0.58
+
+# The detailed placement optimizer moves cells across the edges of the bands and regions (DPL-0008).
+export ENABLE_DPO = 0
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
