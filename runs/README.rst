@@ -36,3 +36,21 @@ cells count placed standard cells without taps and endcaps. No run has been rout
      - not routed
      - 10,820
      - 73,842
+   * - `03 <03_regions_and_bands.rst>`_
+     - placement timing repair
+     - -34.6
+     - -1.93
+     - +5.8
+     - 0.193
+     - not routed
+     - 10,674
+     - 72,271
+   * - `04 <04_no_routability.rst>`_
+     - placement timing repair
+     - -25.2
+     - -1.28
+     - +4.0
+     - 0.194
+     - not routed
+     - 10,653
+     - 72,036
