@@ -100,7 +100,7 @@ loop itself misses by 27.0 ps:
      200.8  3 buffers  offset select fan-out          102.9
      553.7  8 gates    first selection                352.9
      728.7  3 buffers  first result fan-out           175.0
-     962.7  6 gates    position decode                234.0
+     962.7  7 gates    position decode                234.0
 
    u_decoder.g_way[0].u_loop.offset_copy[3][8] -> itself, slack -27.0 ps
      553.7  as above, to the end of the first selection
@@ -108,6 +108,6 @@ loop itself misses by 27.0 ps:
      955.7  6 gates    second selection               238.1
 
 The two selections with their fan-out take 858 ps, against the 795 ps that the timing budget of the specification
-leaves them. Nine of the 19 gates on the loop are still RVT.
+leaves them. Seven of the 14 gates and three of the six buffers on the loop are still RVT.
 
 The lookahead paths from the decoder's input register and stage register follow at -22.9 ps and -8.9 ps.
