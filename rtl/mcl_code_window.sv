@@ -3,29 +3,35 @@ module mcl_code_window (
   input  logic         test_enable,
   input  logic         step,
   input  logic [127:0] half,
-  input  logic [7:0]   first_start,
+  input  logic         first_start_over,
+  input  logic [4:0]   first_start_low,
   input  logic [7:0]   first_end,
   input  logic [7:0]   second_end,
+  input  logic [4:0]   first_end_low,
+  input  logic [4:0]   second_end_low,
   input  logic [95:0]  rank_offset,
   output logic [31:0]  payload,
   output logic [1:0]   escape,
   output logic         pair_error
 );
 
-  logic [159:0] padded_half;
-  logic [7:0]   code_start [2];
-  logic [7:0]   code_end [2];
-  logic [31:0]  payload_next;
-  logic [1:0]   escape_next;
-  logic         error_next;
+  logic [159:0]    padded_half;
+  logic [1:0][4:0] start_low;
+  logic [1:0][4:0] end_low;
+  logic [1:0][7:0] code_end;
+  logic [31:0]     payload_next;
+  logic [1:0]      escape_next;
+  logic            error_next;
 
   // sixteen zeros below position 0 let a window end anywhere from 0 to 144
   assign padded_half = {16'd0, half, 16'd0};
 
-  assign code_start[0] = first_start;
-  assign code_end[0]   = first_end;
-  assign code_start[1] = first_end;
-  assign code_end[1]   = second_end;
+  assign start_low[0] = first_start_low;
+  assign end_low[0]   = first_end_low;
+  assign start_low[1] = first_end_low;
+  assign end_low[1]   = second_end_low;
+  assign code_end[0]  = first_end;
+  assign code_end[1]  = second_end;
 
   for (genvar c = 0; c < 2; c++) begin : g_code
     logic [4:0]  total_length;
@@ -36,7 +42,7 @@ module mcl_code_window (
     logic [7:0]  rank;
 
     // a value code is at most 12 bits, an escape with its literal at least 17
-    assign total_length   = code_end[c][4:0] - code_start[c][4:0];
+    assign total_length   = end_low[c] - start_low[c];
     assign escape_next[c] = total_length > 5'd12;
 
     // the 16 bits that end at the code's end, last bit least significant
@@ -54,9 +60,7 @@ module mcl_code_window (
     always_comb begin
       offset = 8'd0;
       for (int l = 1; l <= 12; l++) begin
-        if (total_length[3:0] == 4'(l)) begin
-          offset = rank_offset[(l-1)*8 +: 8];
-        end
+        offset = offset | (rank_offset[(l-1)*8 +: 8] & {8{total_length[3:0] == 4'(l)}});
       end
     end
 
@@ -67,7 +71,7 @@ module mcl_code_window (
   end
 
   // a start at 128 or later, or an end of 129 from a code past the half or at an invalid position
-  assign error_next = first_start[7] || first_end[7] || (second_end > 8'd128);
+  assign error_next = first_start_over || first_end[7] || (second_end > 8'd128);
 
   mcl_decode_register #(
     .WIDTH (35)

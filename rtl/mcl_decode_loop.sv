@@ -4,9 +4,12 @@ module mcl_decode_loop (
   input  logic          start,
   input  logic          step,
   input  logic [1023:0] next_position,
-  output logic [7:0]    first_start,
+  output logic          first_start_over,
+  output logic [4:0]    first_start_low,
   output logic [7:0]    first_end,
-  output logic [7:0]    second_end
+  output logic [7:0]    second_end,
+  output logic [4:0]    first_end_low,
+  output logic [4:0]    second_end_low
 );
 
   logic [7:0][127:0] next_column;
@@ -22,7 +25,8 @@ module mcl_decode_loop (
 
   // one offset copy per result bit, each selecting in its own column
   logic [7:0][6:0] offset_copy;
-  logic [7:0] offset;
+  logic            offset_over;
+  logic [4:0]      offset_low;
 
   for (genvar b = 0; b < 8; b++) begin : g_bit
     logic [63:0] block;
@@ -60,21 +64,36 @@ module mcl_decode_loop (
   // keep stops synthesis from merging the copies back into one register
   (* keep *)
   always_ff @(posedge gated_clk) begin
-    offset <= offset_next;
+    offset_over <= offset_next[7];
+    offset_low  <= offset_next[4:0];
     for (int b = 0; b < 8; b++) begin
       offset_copy[b] <= offset_next[6:0];
     end
   end
 
   // resolved positions, decoded one cycle later
-  mcl_decode_register #(
-    .WIDTH (24)
-  ) u_positions (
+  // The low bits of both ends are registered twice, so the code length subtraction does not wait for the
+  // fan-out of the window shifters.
+  logic step_clk;
+
+  mcl_clock_gate u_step_gate (
     .clk         (clk),
-    .test_enable (test_enable),
     .enable      (step),
-    .data_in     ({offset, first_result, second_result}),
-    .data_out    ({first_start, first_end, second_end})
+    .test_enable (test_enable),
+    .gated_clk   (step_clk)
   );
+
+  always_ff @(posedge step_clk) begin
+    first_start_over <= offset_over;
+    first_start_low  <= offset_low;
+    first_end        <= first_result;
+    second_end       <= second_result;
+  end
+
+  (* keep *)
+  always_ff @(posedge step_clk) begin
+    first_end_low  <= first_result[4:0];
+    second_end_low <= second_result[4:0];
+  end
 
 endmodule

@@ -174,9 +174,12 @@ module mcl_decoder #(
 
   for (genvar w = 0; w < 2; w++) begin : g_way
     logic [1023:0] next_position;
-    logic [7:0]    first_start;
+    logic          first_start_over;
+    logic [4:0]    first_start_low;
     logic [7:0]    first_end;
     logic [7:0]    second_end;
+    logic [4:0]    first_end_low;
+    logic [4:0]    second_end_low;
     logic [127:0]  window_half;
 
     mcl_lookahead #(
@@ -195,30 +198,36 @@ module mcl_decoder #(
     );
 
     mcl_decode_loop u_loop (
-      .clk           (clk),
-      .test_enable   (test_enable),
-      .start         (handover),
-      .step          (loop_step),
-      .next_position (next_position),
-      .first_start   (first_start),
-      .first_end     (first_end),
-      .second_end    (second_end)
+      .clk              (clk),
+      .test_enable      (test_enable),
+      .start            (handover),
+      .step             (loop_step),
+      .next_position    (next_position),
+      .first_start_over (first_start_over),
+      .first_start_low  (first_start_low),
+      .first_end        (first_end),
+      .second_end       (second_end),
+      .first_end_low    (first_end_low),
+      .second_end_low   (second_end_low)
     );
 
     assign window_half = loop_last ? second_line[128*w +: 128] : first_line[128*w +: 128];
 
     mcl_code_window u_window (
-      .clk         (clk),
-      .test_enable (test_enable),
-      .step        (window_step),
-      .half        (window_half),
-      .first_start (first_start),
-      .first_end   (first_end),
-      .second_end  (second_end),
-      .rank_offset (rank_offset),
-      .payload     (payload[32*w +: 32]),
-      .escape      (escape[2*w +: 2]),
-      .pair_error  (pair_error[w])
+      .clk              (clk),
+      .test_enable      (test_enable),
+      .step             (window_step),
+      .half             (window_half),
+      .first_start_over (first_start_over),
+      .first_start_low  (first_start_low),
+      .first_end        (first_end),
+      .second_end       (second_end),
+      .first_end_low    (first_end_low),
+      .second_end_low   (second_end_low),
+      .rank_offset      (rank_offset),
+      .payload          (payload[32*w +: 32]),
+      .escape           (escape[2*w +: 2]),
+      .pair_error       (pair_error[w])
     );
   end
 

@@ -39,12 +39,13 @@ module mcl_lookahead #(
 
   for (genvar j = 0; j < LOOKAHEAD; j++) begin : g_position
     logic [11:0] window;
-    logic [12:1] below;
+    logic [12:0] below;
+    logic [12:1] first_below;
     logic [3:0]  code_length;
     logic        escape_hit;
-    logic [4:0]  total_length;
-    logic [5:0]  local_end;
-    logic [7:0]  position_end;
+    logic [7:0]  position;
+    logic [7:0]  value_end;
+    logic [7:0]  escape_end;
 
     // position j is the most significant bit of its window
     for (genvar k = 0; k < 12; k++) begin : g_bit
@@ -53,33 +54,40 @@ module mcl_lookahead #(
 
     // Canonical first codes follow first_code[l+1] = 2 * (first_code[l] + code_count[l]). A prefix that is not
     // below the limit first_code + code_count of any shorter length is then at least first_code[l], so the count
-    // test matches exactly the shortest length whose limit exceeds the prefix, and no other.
+    // test matches exactly the shortest length whose limit exceeds the prefix, and no other. The prefix is then
+    // below every longer limit too, so the shortest such length is where below first rises.
+    assign below[0] = 1'b0;
+
     for (genvar l = 1; l <= 12; l++) begin : g_length
       localparam int LOW = (l - 1) * (l + 2) / 2;
 
-      assign below[l] = {1'b0, window[11 -: l]} < code_limit[LOW +: l+1];
+      assign below[l]       = {1'b0, window[11 -: l]} < code_limit[LOW +: l+1];
+      assign first_below[l] = below[l] && !below[l-1];
     end
 
     always_comb begin
       code_length = 4'd0;
-      for (int l = 12; l >= 1; l--) begin
-        if (below[l]) begin
-          code_length = 4'(l);
-        end
+      for (int l = 1; l <= 12; l++) begin
+        code_length = code_length | (4'(l) & {4{first_below[l]}});
       end
     end
 
-    assign escape_hit   = (((window ^ escape_window) & escape_mask) == 12'd0) && (code_length == escape_length);
-    assign total_length = escape_hit ? {1'b1, escape_length} : {1'b0, code_length};
-    assign local_end    = 6'(j) + {1'b0, total_length};
-    assign position_end = group_base + {2'b0, local_end};
+    // no other code is a prefix of the escape, so a window that starts with it holds the escape
+    assign escape_hit = ((window ^ escape_window) & escape_mask) == 12'd0;
+
+    // both ends are formed beside the length search, the escape end from the table alone
+    assign position   = group_base + 8'(j);
+    assign value_end  = position + {4'd0, code_length};
+    assign escape_end = position + {3'd0, 1'b1, escape_length};
 
     // an invalid position and a code that ends past the half both store 129
     always_comb begin
-      if (!(|below) || (position_end > 8'd128)) begin
+      if (!(|first_below)) begin
         result[8*j +: 8] = 8'd129;
+      end else if (escape_hit) begin
+        result[8*j +: 8] = (escape_end > 8'd128) ? 8'd129 : escape_end;
       end else begin
-        result[8*j +: 8] = position_end;
+        result[8*j +: 8] = (value_end > 8'd128) ? 8'd129 : value_end;
       end
     end
   end
