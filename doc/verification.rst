@@ -5,7 +5,7 @@ The self-checking testbench ``mcl_lane_tb`` drives every port of ``mcl_lane`` an
 cycle in which the interface specification defines it. It was written from the specification and the interface
 specification alone. Its expected values come from a reference model in ``tb/mcl_lane_model_pkg.sv`` that follows the
 specification's hash, sampler, rebuild arithmetic, line format and decode rules, and from the directed case files that
-the Python model writes. The bench has twelve runs, selected by plusargs. Together they take about 20 s in Verilator.
+the Python model writes. The bench has twelve runs, selected by plusargs. Together they take about 22 s in Verilator.
 
 Structure
 ---------
@@ -30,7 +30,8 @@ transfers happen. A planned input transfer is taken at the next rising edge only
 register port is driven at the falling edge of ``reg_clk`` and judged a quarter period after its rising edge. No
 ``$urandom`` is used. A fixed xorshift generator makes every run repeat exactly, whatever seeds a simulator gives.
 
-Each stream has a source queue and a queue of lines in flight. At an input transfer the model predicts the outcome:
+Each stream has a source queue and a queue of lines in flight. A source line may carry a delay, the least number
+of cycles from the transfer of the line before it to its own. At an input transfer the model predicts the outcome:
 one image for a write (two while a rebuild may flip the generation) and one result for a read (two while an install
 may be on either side of the clear or of the flip). At an output transfer the line at the head must match a
 prediction and, in case runs, the case file's expectation. Images that the lane wrote are kept by tag, and later
@@ -104,7 +105,12 @@ Runs
    * - ``+test=backpressure``
      - 1,400 lines in each direction with random gaps on both inputs and ready patterns on both outputs that
        alternate free, choppy and stalled stretches of up to 430 cycles. Each direction's latency and rate are held
-       exact whenever its own output is free, so a stall of one direction that slows the other fails.
+       exact whenever its own output is free, so a stall of one direction that slows the other fails. Then a stall
+       sweep of 80 trials in both directions at once, with every line a table hit of at most 8 bits. In each trial
+       the output is held from before line K leaves until line L, taken right after K, has filled the skid line,
+       and for 0 to 3 cycles more. Line M is taken 8 to 27 cycles after L, so the freeze begins in every cycle of
+       M's encoding and decoding, the cycle after each encode-table and dictionary read included. Every image and
+       every decoded line is compared with the model bit for bit.
      -
    * - ``+test=rebuild_load``
      - Three rebuilds from different data, so that both generations are installed with different tables. The third
@@ -279,4 +285,7 @@ Not checked
   core reset.
 - A read of a line of ``!G`` that is still in the decoder when the fourth pass begins, whose payload is not defined.
 - Whether a write in phase A of a register access was performed before a reset of either side.
+- The edge on which each domain leaves its reset, and the register access latency after it, which the
+  specification leaves open beyond naming the two-flop synchronizers. No request is raised in the last cycles of a
+  reset.
 - The ECO revision's install behaviour, which has its own runs.

@@ -37,6 +37,7 @@ module mcl_lane_tb;
     logic [511:0]  data;
     logic          expect_given;
     write_result_t expected;
+    logic [7:0]    delay;
   } write_source_t;
 
   typedef struct packed {
@@ -48,6 +49,7 @@ module mcl_lane_tb;
     logic         round_trip;
     logic [511:0] original;
     logic [31:0]  epoch;
+    logic [7:0]   delay;
   } read_source_t;
 
   typedef struct packed {
@@ -186,6 +188,8 @@ module mcl_lane_tb;
   int              read_ready_style = 0;
   longint          write_ready_low_edge = 0;
   longint          read_ready_low_edge = 0;
+  longint          write_ready_low_until = 0;
+  longint          read_ready_low_until = 0;
   bit              write_head_seen = 0;
   bit              read_head_seen = 0;
   bit              write_held = 0;
@@ -394,6 +398,7 @@ module mcl_lane_tb;
     entry.data = data;
     entry.expect_given = 0;
     entry.expected = '0;
+    entry.delay = 0;
     next_tag++;
     write_source.push_back(entry);
   endfunction
@@ -448,9 +453,12 @@ module mcl_lane_tb;
   endfunction
 
   // output ready patterns with free, choppy and stalled stretches
-  function automatic bit next_ready(inout int remaining, inout int style, input bit current);
+  function automatic bit next_ready(inout int remaining, inout int style, input bit current, input longint low_until);
     if (ready_mode == 0) begin
       return 1'b1;
+    end
+    if (ready_mode == 2) begin
+      return edge_count + 1 > low_until;
     end
     if (remaining <= 0) begin
       int pick;
@@ -547,7 +555,8 @@ module mcl_lane_tb;
     pass_in = next_pass_in();
 
     if (!write_presenting) begin
-      if (write_source.size() != 0 && random_below(100) >= write_gap_percent) begin
+      if (write_source.size() != 0 && edge_count + 1 >= last_write_accept_edge + longint'(write_source[0].delay)
+          && random_below(100) >= write_gap_percent) begin
         host_wr_tag = write_source[0].tag;
         host_wr_data = write_source[0].data;
         write_presenting = 1;
@@ -570,7 +579,8 @@ module mcl_lane_tb;
     end
 
     if (!read_presenting) begin
-      if (read_source.size() != 0 && random_below(100) >= read_gap_percent) begin
+      if (read_source.size() != 0 && edge_count + 1 >= last_read_accept_edge + longint'(read_source[0].delay)
+          && random_below(100) >= read_gap_percent) begin
         mem_rd_tag = read_source[0].tag;
         mem_rd_header = read_source[0].header;
         mem_rd_data = read_source[0].data;
@@ -709,7 +719,7 @@ module mcl_lane_tb;
       end
     end
     write_held = 0;
-    mem_wr_ready = next_ready(write_ready_remaining, write_ready_style, mem_wr_ready);
+    mem_wr_ready = next_ready(write_ready_remaining, write_ready_style, mem_wr_ready, write_ready_low_until);
     if (!mem_wr_ready) begin
       write_ready_low_edge = edge_count + 1;
     end
@@ -803,7 +813,7 @@ module mcl_lane_tb;
       end
     end
     read_held = 0;
-    host_rd_ready = next_ready(read_ready_remaining, read_ready_style, host_rd_ready);
+    host_rd_ready = next_ready(read_ready_remaining, read_ready_style, host_rd_ready, read_ready_low_until);
     if (!host_rd_ready) begin
       read_ready_low_edge = edge_count + 1;
     end
@@ -1299,12 +1309,93 @@ module mcl_lane_tb;
     end
     feed_reads(1400, 512, 10);
     wait_drained();
+    stall_sweep();
     ready_mode = 0;
     write_gap_percent = 0;
     read_gap_percent = 0;
     wait_cycles(8);
     check_registers("after back-pressure");
     print_ratio();
+  endtask
+
+  // a line whose 32 symbols all hit entries of at most 8 bits in the current generation, so both halves fit
+  function automatic line_t hit_line();
+    code_table table_set;
+    int        entries [$];
+    line_t     line;
+    table_set = model.tables[model.generation];
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 256; index++) begin
+      if (table_set.entry_length[index] != 0 && table_set.entry_length[index] <= 8) begin
+        entries.push_back(index);
+      end
+    end
+    if (entries.size() == 0) begin
+      fail("stall sweep: the trained table has no code of 8 bits or less");
+      return '0;
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 32; i++) begin
+      line[16*i +: 16] = table_set.entry_tag[entries[random_below(entries.size())]];
+    end
+    return line;
+  endfunction
+
+  // Freezes that begin in every cycle of the line behind. Line L reaches the output stage WRITE_LATENCY cycles
+  // after it was taken and, with the line before it still held in the output register, fills the skid line. The
+  // pipeline then freezes while line M, taken spacing cycles after L, is in its own cycle WRITE_LATENCY - spacing
+  // (READ_LATENCY - spacing on the read side), and stays frozen for tail + 1 cycles.
+  task automatic stall_sweep();
+    write_result_t written;
+    int            trials;
+    trials = 0;
+    ready_mode = 2;
+    write_gap_percent = 0;
+    read_gap_percent = 0;
+    /*verilator unroll_disable*/
+    for (int spacing = LINE_INTERVAL; spacing < LINE_INTERVAL + READ_LATENCY; spacing++) begin
+      /*verilator unroll_disable*/
+      for (int tail = 0; tail < 4; tail++) begin
+        int unsigned write_base;
+        int unsigned read_base;
+        wait_drained();
+        write_base = count_writes;
+        read_base = count_reads;
+        write_ready_low_until = 64'h7FFFFFFFFFFFFFFF;
+        read_ready_low_until = 64'h7FFFFFFFFFFFFFFF;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 4; i++) begin
+          push_write_line(hit_line());
+          if (i == 2) begin
+            write_source[write_source.size() - 1].delay = 8'(spacing);
+          end
+          written = model.encode(hit_line(), model.generation);
+          push_read_line(16'(16'hD000 + i), written.header, written.image);
+          if (i == 2) begin
+            read_source[read_source.size() - 1].delay = 8'(spacing);
+          end
+        end
+        fork
+          begin
+            while (count_writes < write_base + 2) begin
+              @(negedge clk);
+            end
+            write_ready_low_until = last_write_accept_edge + WRITE_LATENCY + tail;
+          end
+          begin
+            while (count_reads < read_base + 2) begin
+              @(negedge clk);
+            end
+            read_ready_low_until = last_read_accept_edge + READ_LATENCY + tail;
+          end
+        join
+        trials++;
+      end
+    end
+    wait_drained();
+    ready_mode = 0;
+    $display("stall sweep: %0d trials, freezes from spacing %0d to %0d cycles behind the line that filled the skid",
+             trials, LINE_INTERVAL, LINE_INTERVAL + READ_LATENCY - 1);
   endtask
 
   task automatic test_rebuild_load();
