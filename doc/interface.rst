@@ -344,8 +344,10 @@ The outcome of a reset of either side in each phase of a register access follows
      - No effect.
 
 A request raised after the core's reset has ended is performed normally, and so is a request raised after a
-register-domain reset has ended. A request that is already high when the core's reset ends is acknowledged but not
-performed, because the core cannot tell whether it performed it before the reset.
+register-domain reset has ended. A request that has been high for more than one ``reg_clk`` period when the core's
+reset ends is acknowledged but not performed, because the core cannot tell whether it performed it before the reset.
+The request reaches the core through a ``reg_clk`` flop and a two-flop synchronizer, so a request raised within the
+last ``reg_clk`` period before the core's reset ends may still be performed.
 
 Modes
 -----
