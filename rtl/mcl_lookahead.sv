@@ -2,16 +2,18 @@ module mcl_lookahead #(
   parameter  int LOOKAHEAD = 16,
   localparam int GROUPS    = (128 + LOOKAHEAD - 1) / LOOKAHEAD
 ) (
-  input  logic              clk,
-  input  logic              test_enable,
-  input  logic              advance,
-  input  logic [GROUPS-1:0] group_select,
-  input  logic [127:0]      half,
-  input  logic [89:0]       code_limit,
-  input  logic [11:0]       escape_window,
-  input  logic [11:0]       escape_mask,
-  input  logic [3:0]        escape_length,
-  output logic [1023:0]     next_position
+  input  logic                   clk,
+  input  logic                   test_enable,
+  input  logic                   advance,
+  input  logic                   load,
+  input  logic [GROUPS-1:0]      group_select,
+  input  logic [LOOKAHEAD+10:0]  line_start,
+  input  logic [127:0]           half,
+  input  logic [89:0]            code_limit,
+  input  logic [11:0]            escape_window,
+  input  logic [11:0]            escape_mask,
+  input  logic [3:0]             escape_length,
+  output logic [1023:0]          next_position
 );
 
   localparam int SPAN   = LOOKAHEAD + 11;
@@ -25,15 +27,36 @@ module mcl_lookahead #(
   logic [8*LOOKAHEAD-1:0] result;
   logic [8*STAGED-1:0]    staged;
 
-  // bits of the current group, positions past 127 read as zero
+  // Bits of the next group are registered a cycle ahead, so the group multiplexer and its select fan-out stay
+  // out of the length search. Group 0 is taken from the incoming line as it loads.
+  logic [SPAN-1:0] window_next;
+  logic [SPAN-1:0] window_source;
+
   assign padded_half = {{(PADDED-128){1'b0}}, half};
 
   always_comb begin
-    group_window = '0;
-    group_base   = '0;
+    window_next = '0;
+    for (int g = 1; g < GROUPS; g++) begin
+      window_next = window_next | (padded_half[g*LOOKAHEAD +: SPAN] & {SPAN{group_select[g-1]}});
+    end
+  end
+
+  assign window_source = load ? line_start : window_next;
+
+  mcl_decode_register #(
+    .WIDTH (SPAN)
+  ) u_window (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (load || (advance && (|group_select[GROUPS-2:0]))),
+    .data_in     (window_source),
+    .data_out    (group_window)
+  );
+
+  always_comb begin
+    group_base = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      group_window = group_window | (padded_half[g*LOOKAHEAD +: SPAN] & {SPAN{group_select[g]}});
-      group_base   = group_base | (8'(g * LOOKAHEAD) & {8{group_select[g]}});
+      group_base = group_base | (8'(g * LOOKAHEAD) & {8{group_select[g]}});
     end
   end
 
