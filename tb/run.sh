@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: tb/run.sh test=workload "test=case case=tests/cases/basic.hex" ...
+# usage: tb/run.sh [RUN...], every run of design.json by default, e.g. "test=case case=tests/cases/basic.hex"
 set -u
 cd "$(dirname "$0")/.."
 build=build/tb
@@ -14,6 +14,10 @@ if [ $? -ne 0 ]; then
   tail -n 30 "$build/build.log"
   echo "bench build failed"
   exit 1
+fi
+
+if [ $# -eq 0 ]; then
+  eval "set -- $(python3 -c 'import json, shlex; print(" ".join(shlex.quote(run.replace("+", "")) for run in json.load(open("design.json"))["bench"]["plusargs"]))')"
 fi
 
 status=0
