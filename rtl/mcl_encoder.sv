@@ -250,7 +250,9 @@ module mcl_encoder (
   );
 
   always_ff @(posedge read_clk) begin
-    read_symbol <= hash_symbol;
+    for (int t = 0; t < 4; t++) begin
+      read_symbol[t] <= hash_symbol[t];
+    end
   end
 
   // tag compare
