@@ -23,3 +23,8 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG)
 
 -include flow/flow.mk
+
+.PHONY: four-state
+
+four-state:
+	scripts/four_state.sh
