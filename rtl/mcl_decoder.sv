@@ -333,7 +333,8 @@ module mcl_decoder #(
   end
 
   mcl_stream_output #(
-    .WIDTH (530)
+    .WIDTH      (530),
+    .FLAG_WIDTH (2)
   ) u_output (
     .clk         (clk),
     .reset_n     (reset_n),

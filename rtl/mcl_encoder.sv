@@ -372,15 +372,16 @@ module mcl_encoder (
 
   always_ff @(posedge final_clk) begin
     if (fits) begin
-      final_line <= {raw_tag, pack_generation, 1'b1, 256'd0, image};
+      final_line <= {pack_generation, 1'b1, raw_tag, 256'd0, image};
     end else begin
-      final_line <= {raw_tag, 2'b00, raw_data};
+      final_line <= {2'b00, raw_tag, raw_data};
     end
   end
 
   // output register and skid line
   mcl_stream_output #(
-    .WIDTH (530)
+    .WIDTH      (530),
+    .FLAG_WIDTH (2)
   ) u_output (
     .clk         (clk),
     .reset_n     (reset_n),
@@ -393,8 +394,8 @@ module mcl_encoder (
     .freeze      (output_freeze)
   );
 
-  assign mem_wr_tag    = out_line[529:514];
-  assign mem_wr_header = out_line[513:512];
+  assign mem_wr_header = out_line[529:528];
+  assign mem_wr_tag    = out_line[527:512];
   assign mem_wr_data   = out_line[511:0];
 
   // transfer pulses for the line counters

@@ -1,5 +1,6 @@
 module mcl_stream_output #(
-  parameter int WIDTH = 512
+  parameter int WIDTH      = 512,
+  parameter int FLAG_WIDTH = 2
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -58,9 +59,26 @@ module mcl_stream_output #(
     .gated_clk   (skid_clk)
   );
 
+  // The top FLAG_WIDTH bits carry control outputs (header, error), so they have a reset and stay known before the
+  // first line. The rest are data and load only through the clock gate.
+  localparam int BODY_WIDTH = WIDTH - FLAG_WIDTH;
+
+  logic [FLAG_WIDTH-1:0] out_flags;
+  logic [BODY_WIDTH-1:0] out_body;
+
   always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : line_data;
+    out_body <= skid_valid ? skid_data[BODY_WIDTH-1:0] : line_data[BODY_WIDTH-1:0];
   end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_flags <= '0;
+    end else if (out_load) begin
+      out_flags <= skid_valid ? skid_data[WIDTH-1:BODY_WIDTH] : line_data[WIDTH-1:BODY_WIDTH];
+    end
+  end
+
+  assign out_data = {out_flags, out_body};
 
   always_ff @(posedge skid_clk) begin
     skid_data <= line_data;
