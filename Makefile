@@ -1,11 +1,11 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/mcl_lane.toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci model-test bench lockstep signoff-ci signoff early
 
-ci: model-test signoff-ci lockstep ci-place
+ci: model-test signoff-ci lockstep four-state ci-place
 
 model-test:
 	$(PYTHON) -m pytest -q model
