@@ -132,7 +132,8 @@ def main():
             print("  " + line.strip())
         if verdict != "equal":
             failures += 1
-    print(f"lockstep against {commit[:12]}: {len(runs) - failures} passed, {failures} failed")
+    print(f"reference RTL: {REFERENCE_TAG} at {commit[:12]}")
+    print(f"lockstep: {len(runs) - failures} passed, {failures} failed")
     return 1 if failures else 0
 
 
