@@ -28,7 +28,8 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,floorplan.py place_pins.tcl place_ma
 	post_floorplan.tcl scan_swap.tcl bands.tcl decode_regions.tcl pdn.tcl parasitics.tcl)
 GLOBAL_PLACE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/post_repair.tcl $(FLOW_DIR)/join_regions.tcl \
 	$(FLOW_DIR)/connect_supplies.tcl
-PLACE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/repair_placed.tcl $(FLOW_DIR)/join_regions.tcl
+PLACE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/repair_placed.tcl $(FLOW_DIR)/join_regions.tcl \
+	$(FLOW_DIR)/loop_vt.tcl
 
 SYNTH_HASH := $(call digest,$(SYNTH_INPUTS)) $(shell echo '$(DONT_USE) $(FLOW_HOME)' | sha256sum | cut -c1-8)
 SYNTH_STAMP := $(STAMPS)/synth-$(subst $() ,-,$(SYNTH_HASH))

@@ -1,12 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_5_place_dp.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_SCRIPTS)/loop_vt.tcl
 
-estimate_parasitics -placement
-repair_timing -repair_tns 100 -verbose
+# Legalization after the first round moves repair buffers in the dense decode regions, so a second round
+# repairs what it cost.
+foreach round {1 2} {
+  estimate_parasitics -placement
+  repair_timing -repair_tns 100 -verbose
 
-source $::env(FLOW_SCRIPTS)/join_regions.tcl
-detailed_placement
+  source $::env(FLOW_SCRIPTS)/join_regions.tcl
+  detailed_placement
+}
 global_connect
 utl::info FLW 909 "Placement violations [check_placement -verbose]."
 

@@ -54,3 +54,12 @@ cells count placed standard cells without taps and endcaps. No run has been rout
      - not routed
      - 10,653
      - 72,036
+   * - `05 <05_current_rtl.rst>`_
+     - placement timing repair
+     - +1.0
+     - 0
+     - +5.9
+     - 0.194
+     - not routed
+     - 10,501
+     - 70,467
