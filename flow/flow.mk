@@ -37,7 +37,7 @@ FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(call digest,$(FLOORPLAN_INPUTS))-$(notd
 GLOBAL_PLACE_STAMP := $(STAMPS)/global_place-$(call digest,$(GLOBAL_PLACE_INPUTS))-$(notdir $(FLOORPLAN_STAMP))
 PLACE_STAMP := $(STAMPS)/place-$(call digest,$(PLACE_INPUTS))-$(notdir $(GLOBAL_PLACE_STAMP))
 
-.PHONY: synth floorplan global_place place ci-place check-placed check-floorplan signoff-early timing-report flow-clean
+.PHONY: synth floorplan global_place place ci-place check-placed check-floorplan signoff-early timing-report layout-image flow-clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -95,6 +95,12 @@ timing-report:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_timing.tcl RUN_LOG_NAME_STEM=report_timing \
 		PLACED_DB=$(PLACED_DB) TIMING_REPORTS=$(TIMING_REPORTS)
 	$(PYTHON) $(FLOW_DIR)/timing_triage.py $(TIMING_REPORTS)/setup_slow.txt | tee $(TIMING_REPORTS)/triage.txt
+
+# placement density picture for the run records
+LAYOUT_IMAGE ?= $(FLOW_BUILD)/placement.png
+layout-image:
+	cd $(PROJECT_DIR) && PLACED_DB=$(PLACED_DB) LAYOUT_IMAGE=$(LAYOUT_IMAGE) QT_QPA_PLATFORM=offscreen \
+		openroad -gui -exit $(FLOW_DIR)/layout_image.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
