@@ -2,10 +2,21 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/mcl_lane.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CORES ?= 8
+SIGNOFF_CORES ?= 6
 
-.PHONY: ci model-test bench lockstep signoff-ci signoff early
+.PHONY: ci model-test bench lockstep signoff-ci signoff
 
-ci: model-test signoff-ci lockstep four-state ci-place
+# the sign-off checks run beside the lockstep check and the placement flow to keep CI near 20 minutes
+ci: model-test four-state
+	mkdir -p build
+	$(MAKE) signoff-ci > build/ci_signoff.log 2>&1 & signoff=$$!; \
+	status=0; \
+	$(MAKE) lockstep || status=1; \
+	$(MAKE) ci-place NUM_CORES=$(CI_CORES) || status=1; \
+	wait $$signoff || status=1; \
+	cat build/ci_signoff.log; \
+	exit $$status
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -17,7 +28,7 @@ lockstep:
 	$(PYTHON) scripts/lockstep.py
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES)
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
