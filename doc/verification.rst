@@ -272,6 +272,30 @@ case=tests/cases/basic.hex"``. It builds with the RTL files of ``design.json``, 
 ``build/tb/``, and exits with an error when any run fails. ``signoff run signoff/mcl_lane.toml --only design,bench``
 runs the same twelve runs.
 
+Lockstep with the trial netlist
+-------------------------------
+
+The RTL of the trial netlist carries the git tag ``trial-netlist``. ``scripts/lockstep.py`` takes the RTL files that
+``design.json`` lists at that tag and at the working tree, renames the modules of each copy apart, and builds the bench
+with a ``mcl_lane`` of its own that drives both copies from the same inputs. On every falling edge of ``clk`` and of
+``reg_clk`` it compares each output of the two copies, X and Z included, and any difference is an error. Both copies
+are built with X assignments and initial values at 0, so undefined SRAM read data match. A run counts only when the
+bench finished it. ``make lockstep`` runs every bench run this way.
+
+The check was seen to fail once on a deliberately changed output. In a scratch clone, ``pass_out[0]`` was inverted in
+the current copy, and ``test=passthrough`` failed on its first compared edge with ``lockstep: pass_out differs``.
+
+Four-state reset check
+----------------------
+
+``scripts/four_state.sh`` simulates ``mcl_lane`` in Icarus with ``tb/four_state_tb.sv``. Every register starts
+unknown, every input is held at a known value, both resets are applied off both clocks, and on every ``clk`` edge from
+their release through initialization, one raw line in each direction and an ``ID`` read, the control outputs
+``host_wr_ready``, ``host_rd_valid``, ``host_rd_error``, ``mem_wr_valid``, ``mem_rd_ready``, ``reg_ack`` and
+``scan_out`` must be 0 or 1. The check failed on the first version of the output stages, whose ``host_rd_error``
+came from an unreset register, which then got its reset. It also failed, as it should, on a copy with the reset of the
+encoder's ingress valid removed.
+
 Not checked
 -----------
 
