@@ -206,8 +206,17 @@ proc pin_center {port} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The last flop's QN stays short to a gate beside it, and buffers drive the long nets to and from the pins.
-proc stitch {index flops} {
+# scan_en ahead of its buffer tree
+# In functional mode the path from scan_en through the output gate is timed at the core clock, so the gate
+# stands at its pin and takes scan_en from the input buffer rather than from a leaf of the tree.
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_loads [$enable_net getITerms]
+set enable_buffer [[lindex $enable_loads 0] getInst]
+if {[llength $enable_loads] == 1 && [string match BUF* [[$enable_buffer getMaster] getName]]} {
+  set enable_net [[$enable_buffer findITerm Y] getNet]
+}
+
+proc stitch {index flops enable_net} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
@@ -230,11 +239,10 @@ proc stitch {index flops} {
     incr position
   }
 
-  set last [lindex $flops end]
   set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
-  place_at $gate {*}[$last getLocation]
+  place_at $gate {*}[pin_center scan_out\[$index\]]
   [$gate findITerm A] connect $link
-  [$gate findITerm B] connect [[$last findITerm SE] getNet]
+  [$gate findITerm B] connect $enable_net
   set gated [odb::dbNet_create $block scan_chain_${index}_out]
   [$gate findITerm Y] connect $gated
 
@@ -254,7 +262,7 @@ proc stitch {index flops} {
 
 set index 0
 foreach flops $chains {
-  stitch $index $flops
+  stitch $index $flops $enable_net
   incr index
 }
 
