@@ -18,6 +18,15 @@ cells count placed standard cells without taps and endcaps. No run has been rout
      - DRC
      - area (um2)
      - cells
+   * - `00 <00_lookahead.rst>`_
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - 65,991 synthesized
    * - `01 <01_first_placement.rst>`_
      - detailed placement
      - -212.0
