@@ -43,5 +43,17 @@ constrain_inputs $register_clock $register_budget [get_ports {reg_req reg_write 
 constrain_outputs $register_clock $register_budget [get_ports {reg_ack reg_rdata[*]}]
 
 # scan
-constrain_inputs $core_clock $scan_budget [get_ports {scan_en scan_in[*]}]
-constrain_outputs $core_clock $scan_budget [get_ports {scan_out[*]}]
+# Chains 0 to 14 hold clk flops and chain 15 the reg_clk flops.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_inputs scan_in\[$chain\]
+  lappend core_scan_outputs scan_out\[$chain\]
+}
+constrain_inputs $core_clock $scan_budget [get_ports scan_en]
+constrain_inputs $core_clock $scan_budget [get_ports $core_scan_inputs]
+constrain_outputs $core_clock $scan_budget [get_ports $core_scan_outputs]
+
+set register_scan_clock [at_mean_arrival $register_scan_reference]
+constrain_inputs $register_scan_clock $register_scan_budget [get_ports {scan_in[15]}]
+constrain_outputs $register_scan_clock $register_scan_budget [get_ports {scan_out[15]}]

@@ -11,6 +11,8 @@ set memory_budget [expr {0.4 * $clk_period}]
 set pass_budget [expr {0.4 * $clk_period}]
 set register_budget 4000
 set scan_budget [expr {0.4 * $clk_period}]
+set register_scan_reference reg_clk
+set register_scan_budget [expr {0.4 * $reg_clk_period}]
 source constraints/mcl_lane_ports.tcl
 
 set crossing_bound 1000
