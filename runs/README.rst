@@ -72,3 +72,12 @@ cells count placed standard cells without taps and endcaps. No run has been rout
      - not routed
      - 10,501
      - 70,467
+   * - `06 <06_trial_netlist.rst>`_
+     - placement timing repair
+     - +0.1
+     - 0
+     - +5.8
+     - 0.192
+     - not routed
+     - 10,467
+     - 69,630
