@@ -7,7 +7,7 @@ from a fixed split of each line. Both directions are 512-bit valid/ready streams
 neighbouring channel's 576-bit read-return bus through two register stages. It is implemented flat with nine SRAM
 macros.
 
-<img src="runs/05_current_rtl.png" width="360" alt="placement of mcl_lane, run 05">
+<img src="runs/06_trial_netlist.png" width="360" alt="placement of mcl_lane, run 06">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the
@@ -20,14 +20,14 @@ full sign-off run are still open. Figures come from commit `trial-netlist` and t
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +1.0 ps, placed, ideal clocks | run 05 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +5.9 ps, placed, ideal clocks | run 05 |
+| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +0.1 ps, placed, ideal clocks | run 06 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +5.8 ps, placed, ideal clocks | run 06 |
 | write rate | at most 8 cycles a line | 8.000 | bench run `test=workload` |
 | read rate | at most 8 cycles a line | 8.000 | bench run `test=workload` |
 | read latency, input to output register | at most 23 cycles | 20 | bench run `test=workload` |
-| size | about 50,000 placed cells | 70,467 placed cells at `LOOKAHEAD` = 16 | run 05 |
-| outline | about 1.3:1 at 46% starting utilization | 200.4 x 157.7 um (1.27:1), 46.0% | run 05 |
-| SLVT share | at most 25% of cells | 18.6% | run 05 |
+| size | about 50,000 placed cells | 69,630 placed cells at `LOOKAHEAD` = 16 | runs 00 and 06 |
+| outline | about 1.3:1 at 46% starting utilization | 200.4 x 157.7 um (1.27:1), 46.0% | run 06 |
+| SLVT share | at most 25% of cells | 19.7% | run 06 |
 | signal routing | M1 to M7, M8 and M9 for power | set in the flow, not yet routed | |
 | static IR drop | within 3% per rail | not yet measured | |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; the rest not yet run | CI |
@@ -58,6 +58,6 @@ copies none of its files.
 ## Open items
 
 - Clock tree, scan chain stitching, routing, GDS and the full sign-off run in both modes.
-- The design has about 70,000 placed cells against the estimate of 50,000, already at the smallest planned
+- The design has about 69,600 placed cells against the estimate of 50,000, already at the smallest planned
   `LOOKAHEAD` of 16.
 - The CI flow through global placement takes about 22 minutes on four threads, against an aim of 20.
