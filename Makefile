@@ -39,3 +39,10 @@ signoff:
 
 four-state:
 	scripts/four_state.sh
+
+.PHONY: scan-shift
+
+# shift through every chain of the netlist written from the placed database
+SCAN_DB ?= $(PLACED_DB)
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --db $(SCAN_DB) --chains $(REPORTS)/scan_chains.txt

@@ -117,7 +117,9 @@ proc chain_units {flops second_stage_of} {
       lappend members [dict get $second_stage_of $name]
     }
     set box [$inst getBBox]
-    lappend units [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $members]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend units [list $x $y $members]
   }
   return $units
 }
