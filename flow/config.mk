@@ -42,7 +42,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_repair.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export PLACE_DENSITY = 0.58

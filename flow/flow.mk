@@ -15,6 +15,10 @@ ORFS = mkdir -p $(FLOW_BUILD) && cd $(PROJECT_DIR) && $(MAKE) --no-print-directo
 	DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
 
+# The stages from the clock tree on read route.mk, which adds their settings to config.mk, so that changing
+# them leaves the earlier stages standing.
+LATE_ORFS = $(subst DESIGN_CONFIG=$(FLOW_DIR)/config.mk,DESIGN_CONFIG=$(FLOW_DIR)/route.mk,$(ORFS))
+
 RESULTS = $(FLOW_BUILD)/results/asap7/mcl_lane/base
 REPORTS = $(FLOW_BUILD)/reports/asap7/mcl_lane/base
 LOGS = $(FLOW_BUILD)/logs/asap7/mcl_lane/base
@@ -26,8 +30,8 @@ digest = $(shell cat $(1) | sha256sum | cut -c1-16)
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_DIR)/config.mk $(wildcard $(PROJECT_DIR)/constraints/*)
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,floorplan.py place_pins.tcl place_macros.tcl \
 	post_floorplan.tcl scan_swap.tcl bands.tcl decode_regions.tcl pdn.tcl parasitics.tcl)
-GLOBAL_PLACE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/post_repair.tcl $(FLOW_DIR)/join_regions.tcl \
-	$(FLOW_DIR)/connect_supplies.tcl
+GLOBAL_PLACE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/post_global_place.tcl $(FLOW_DIR)/scan_stitch.tcl \
+	$(FLOW_DIR)/post_repair.tcl $(FLOW_DIR)/join_regions.tcl $(FLOW_DIR)/connect_supplies.tcl
 PLACE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/repair_placed.tcl $(FLOW_DIR)/join_regions.tcl \
 	$(FLOW_DIR)/loop_vt.tcl
 
@@ -36,13 +40,22 @@ SYNTH_STAMP := $(STAMPS)/synth-$(subst $() ,-,$(SYNTH_HASH))
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(call digest,$(FLOORPLAN_INPUTS))-$(notdir $(SYNTH_STAMP))
 GLOBAL_PLACE_STAMP := $(STAMPS)/global_place-$(call digest,$(GLOBAL_PLACE_INPUTS))-$(notdir $(FLOORPLAN_STAMP))
 PLACE_STAMP := $(STAMPS)/place-$(call digest,$(PLACE_INPUTS))-$(notdir $(GLOBAL_PLACE_STAMP))
+CTS_INPUTS = $(addprefix $(FLOW_DIR)/,route.mk pre_cts.tcl post_cts.tcl sram_clocks.tcl join_regions.tcl)
+ROUTE_INPUTS = $(FLOW_DIR)/route.mk
+FINAL_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/final_report.tcl
+CTS_STAMP := $(STAMPS)/cts-$(call digest,$(CTS_INPUTS))-$(notdir $(PLACE_STAMP))
+ROUTE_STAMP := $(STAMPS)/route-$(call digest,$(ROUTE_INPUTS))-$(notdir $(CTS_STAMP))
+FINAL_STAMP := $(STAMPS)/final-$(call digest,$(FINAL_INPUTS))-$(notdir $(ROUTE_STAMP))
 
-.PHONY: synth floorplan global_place place ci-place check-placed check-floorplan signoff-early timing-report layout-image flow-clean
+.PHONY: synth floorplan global_place place cts route final clock-report ci-place check-placed check-floorplan signoff-early timing-report layout-image flow-clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 global_place: $(GLOBAL_PLACE_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
 	mkdir -p $(FLOW_BUILD) $(STAMPS)
@@ -52,7 +65,7 @@ $(SYNTH_STAMP):
 	touch $@
 
 $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
-	rm -f $(STAMPS)/floorplan-* $(STAMPS)/global_place-* $(STAMPS)/place-*
+	rm -f $(STAMPS)/floorplan-* $(STAMPS)/global_place-* $(STAMPS)/place-* $(STAMPS)/cts-* $(STAMPS)/route-* $(STAMPS)/final-*
 	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(RESULTS)/1_2_yosys.v \
 		--platform $(FLOW_HOME)/platforms/asap7 --out $(FLOW_BUILD)/floorplan
 	$(ORFS) clean_floorplan
@@ -60,18 +73,46 @@ $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	touch $@
 
 $(GLOBAL_PLACE_STAMP): | $(FLOORPLAN_STAMP)
-	rm -f $(STAMPS)/global_place-* $(STAMPS)/place-*
+	rm -f $(STAMPS)/global_place-* $(STAMPS)/place-* $(STAMPS)/cts-* $(STAMPS)/route-* $(STAMPS)/final-*
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 # Timing repair follows detailed placement, and its result stands as the placed database for the clock tree.
 $(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
-	rm -f $(STAMPS)/place-*
+	rm -f $(STAMPS)/place-* $(STAMPS)/cts-* $(STAMPS)/route-* $(STAMPS)/final-*
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/repair_placed.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	touch $@
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(STAMPS)/cts-* $(STAMPS)/route-* $(STAMPS)/final-*
+	$(LATE_ORFS) clean_cts
+	$(LATE_ORFS) do-cts
+	touch $@
+
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	rm -f $(STAMPS)/route-* $(STAMPS)/final-*
+	$(LATE_ORFS) clean_route
+	$(LATE_ORFS) do-route
+	touch $@
+
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	rm -f $(STAMPS)/final-*
+	$(LATE_ORFS) clean_finish
+	$(LATE_ORFS) do-finish
+	$(LATE_ORFS) do-gds
+	touch $@
+
+# clock insertion delay, skew and port-register arrivals, one corner a session
+CLOCK_DB ?= $(RESULTS_DIR)/4_cts.odb
+CLOCK_CORNERS ?= slow typical fast
+clock-report:
+	for corner in $(CLOCK_CORNERS); do \
+		$(LATE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+			CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CORNERS=$$corner || exit 1; \
+	done
 
 # continuous integration: through global placement, then the checks
 ci-place: global_place

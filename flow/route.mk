@@ -1,0 +1,19 @@
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+
+# The port budgets count from the mean arrival of the built tree, so the stock repair inside the tree step,
+# which still sees the ideal-clock constraints, is skipped and post_cts.tcl repairs after reading them again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+# Setup and hold are repaired once, after the tree, with a hold margin; the repair at global routing, which has
+# no iteration bound, is skipped.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# typical view for the clock report
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
