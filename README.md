@@ -60,4 +60,4 @@ copies none of its files.
 - Clock tree, scan chain stitching, routing, GDS and the full sign-off run in both modes.
 - The design has about 69,600 placed cells against the estimate of 50,000, already at the smallest planned
   `LOOKAHEAD` of 16.
-- The CI flow through global placement takes about 22 minutes on four threads, against an aim of 20.
+- CI took 20.6 minutes from a clean clone in rehearsal, against an aim of 20.
