@@ -40,7 +40,7 @@ SYNTH_STAMP := $(STAMPS)/synth-$(subst $() ,-,$(SYNTH_HASH))
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(call digest,$(FLOORPLAN_INPUTS))-$(notdir $(SYNTH_STAMP))
 GLOBAL_PLACE_STAMP := $(STAMPS)/global_place-$(call digest,$(GLOBAL_PLACE_INPUTS))-$(notdir $(FLOORPLAN_STAMP))
 PLACE_STAMP := $(STAMPS)/place-$(call digest,$(PLACE_INPUTS))-$(notdir $(GLOBAL_PLACE_STAMP))
-CTS_INPUTS = $(addprefix $(FLOW_DIR)/,route.mk pre_cts.tcl post_cts.tcl sram_clocks.tcl join_regions.tcl)
+CTS_INPUTS = $(addprefix $(FLOW_DIR)/,route.mk pre_cts.tcl post_cts.tcl sram_clocks.tcl port_clocks.tcl join_regions.tcl)
 ROUTE_INPUTS = $(FLOW_DIR)/route.mk
 FINAL_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/final_report.tcl
 CTS_STAMP := $(STAMPS)/cts-$(call digest,$(CTS_INPUTS))-$(notdir $(PLACE_STAMP))
@@ -109,10 +109,12 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 CLOCK_DB ?= $(RESULTS_DIR)/4_cts.odb
 CLOCK_CORNERS ?= slow typical fast
 clock-report:
+	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 		$(LATE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
-			CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CORNERS=$$corner || exit 1; \
-	done
+			CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CORNERS=$$corner || status=1; \
+	done; \
+	exit $$status
 
 # continuous integration: through global placement, then the checks
 ci-place: global_place

@@ -3,11 +3,13 @@ source $::env(FLOW_SCRIPTS)/sram_clocks.tcl
 # constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_SCRIPTS)/port_clocks.tcl
 
-# The test enables of the clock gates and the enables from late leaves into them lose the depth of the gated
-# subtree, which sizing cannot recover, and an unbounded repair cycles on them without end.
+# Only hold is repaired here. The setup misses after the tree are the test enables of the clock gates and the
+# enables from late leaves into them, which lose the depth of the gated subtree. Sizing cannot recover that,
+# and a setup repair here cycled on them without gain.
 estimate_parasitics -placement
-repair_timing_helper -max_iterations 400
+repair_timing_helper -hold -max_buffer_percent 30
 
 source $::env(FLOW_SCRIPTS)/join_regions.tcl
 detailed_placement

@@ -8,11 +8,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 # The port budgets count from the mean arrival of the built tree, so the stock repair inside the tree step,
 # which still sees the ideal-clock constraints, is skipped and post_cts.tcl repairs after reading them again.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+
+# With a hold margin of 10 ps the repair stopped at the buffer limit (RSZ-0060) after 15,422 buffers.
+export HOLD_SLACK_MARGIN = 0
 
 # routing
-# Setup and hold are repaired once, after the tree, with a hold margin; the repair at global routing, which has
-# no iteration bound, is skipped.
+# Hold is repaired once, after the tree. The repair at global routing, which has no iteration bound, is skipped.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # typical view for the clock report

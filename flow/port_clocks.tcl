@@ -1,0 +1,109 @@
+# Port registers are held within 30 ps of the mean clock arrival at every corner. The slow corner spreads the
+# most, so each register further than 25 ps from the mean there is moved, one stage a round: a late one up to
+# the net that feeds its leaf buffer, an early one behind one more delay buffer on its clock net.
+set port_limit 25.0
+set port_interfaces {
+  {host_wr_valid host_wr_tag[*] host_wr_data[*]} input
+  {host_wr_ready} output
+  {host_rd_ready} input
+  {host_rd_valid host_rd_tag[*] host_rd_data[*] host_rd_error} output
+  {mem_wr_ready} input
+  {mem_wr_valid mem_wr_tag[*] mem_wr_header[*] mem_wr_data[*]} output
+  {mem_rd_valid mem_rd_tag[*] mem_rd_header[*] mem_rd_data[*]} input
+  {mem_rd_ready} output
+  {pass_in[*]} input
+  {pass_out[*]} output
+}
+
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc clk_register_pins {cells} {
+  set pins {}
+  foreach cell $cells {
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      set pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+      if {[llength $pin] == 1 && [lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] >= 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+set port_pins {}
+foreach {patterns direction} $port_interfaces {
+  set ports [get_ports $patterns]
+  if {$direction eq "input"} {
+    set cells [get_fanout -from $ports -endpoints_only -flat -only_cells]
+  } else {
+    set cells [get_fanin -to $ports -startpoints_only -flat -only_cells]
+  }
+  lappend port_pins {*}[clk_register_pins $cells]
+}
+set port_pins [lsort -unique $port_pins]
+set all_pins [clk_register_pins [all_registers -clock clk -cells]]
+
+# The edits are made in the database, because insert_buffer stops with EST-0104 once a clock pin has been
+# reconnected, and the parasitics are then estimated again for the next round.
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set moved 0
+set delayed 0
+foreach round {1 2 3 4} {
+  estimate_parasitics -placement
+  set arrivals [lmap pin $all_pins {late_arrival $pin}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set early {}
+  set late {}
+  foreach pin $port_pins {
+    set offset [expr {[late_arrival $pin] - $mean}]
+    if {$offset < -$port_limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend early [$iterm getNet] $iterm
+    } elseif {$offset > $port_limit} {
+      lappend late [sta::sta_to_db_pin $pin]
+    }
+  }
+  utl::info FLW 930 "Port clock round $round: mean [format %.1f $mean] ps,\
+    [llength $late] late and [llength [concat {*}[dict values $early]]] early registers."
+  if {![dict size $early] && ![llength $late]} {
+    break
+  }
+
+  foreach iterm $late {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    incr moved
+  }
+
+  dict for {net iterms} $early {
+    set buffer [odb::dbInst_create $block $delay_master port_clock_delay_$delayed]
+    set delayed_net [odb::dbNet_create $block port_clock_delayed_$delayed]
+    $delayed_net setSigType CLOCK
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $delayed_net
+    }
+    incr delayed
+  }
+}
+utl::info FLW 931 "$moved late port registers moved up a stage, $delayed delay buffers added."
+
+estimate_parasitics -placement
+set arrivals [lmap pin $all_pins {late_arrival $pin}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set offsets [lsort -real [lmap pin $port_pins {expr {[late_arrival $pin] - $mean}}]]
+utl::info FLW 932 "Port registers from [format %+.1f [lindex $offsets 0]] to [format %+.1f [lindex $offsets end]] ps\
+  about the mean at the slow corner."

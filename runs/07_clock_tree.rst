@@ -1,0 +1,151 @@
+Run 07: scan chains, clock tree and routing
+===========================================
+
+This run rebuilds the design with the scan chains stitched after global placement and takes it through the clock
+tree with ``make -f flow/flow.mk final`` on eight threads. The clock-tree step was first tried on the placed database
+of run 06, which has no chains, to find the failures of the stock tree before the main run reached it. Timing figures
+are from placement parasitics with propagated clocks, setup at the slow corner and hold at the fast corner of
+``func``, the constraints read again against the built tree. SRAM figures are estimates.
+
+Placement with chains
+---------------------
+
+.. code-block:: text
+
+   [INFO FLW-0923] 2 synchronizers, 14519 clk and 53 reg_clk scan flops.
+   [INFO FLW-0928] Stitched 16 scan chains of 14572 flops, listed in .../scan_chains.txt.
+   worst slack max 1.21
+   worst slack min 5.83
+
+Placement with chains gave setup WNS +1.2 ps and hold +5.8 ps with ideal clocks, against +0.1 ps and +5.8 ps in run
+06, in 20 min 45 s.
+
+Stock tree
+----------
+
+The SRAM clock pins were taken off ``clk`` before the tree and each was hung afterwards on the ungated leaf net of the
+nearest register (``flow/sram_clocks.tcl``). The tree builder put the 114 clock gates on a tree of their own and
+balanced the 1,493 ungated registers against it with four delay buffers at their root:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 114 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 1493 sinks.
+   [INFO FLW-0914] u_encoder.g_table\[0\].u_table.u_table.u_macro clocked from clknet_leaf_3_clk_regs, 10.843 um away.
+
+The registers behind a gate arrive up to 200 ps after the gate itself, one gate stage and two or three buffer levels.
+The clock report gives the insertion delay and skew at each corner, and the arrivals of the port registers of each
+interface against the mean. On this tree it failed, which is its failing demonstration:
+
+.. code-block:: text
+
+   slow   clk      registers  14521  insertion  424.7 to  597.9 ps  mean  482.0 ps  skew 173.2 ps
+   slow   reg_clk  registers     55  insertion  191.4 to  194.3 ps  mean  193.0 ps  skew   2.8 ps
+   slow   host_wr_in   registers  1056  from mean  -48.4 to  +17.9 ps  spread  66.3 ps  FAIL
+   slow   host_rd_in   registers     6  from mean  +21.1 to  +49.9 ps  spread  28.8 ps  FAIL
+   slow   host_rd_out  registers   530  from mean  -41.2 to  +49.9 ps  spread  91.1 ps  FAIL
+   slow   mem_wr_out   registers   531  from mean  -32.9 to  +12.6 ps  spread  45.5 ps  FAIL
+   [ERROR FLW-0920] Clock report at slow: 4 failures.
+
+With the constraints read against this tree, setup fell from +0.1 ps to -393.6 ps on 7,456 endpoints. Three kinds of
+path make it up, and each loses the gap between a clock gate's own arrival and the mean of the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack
+     - cause
+   * - ``scan_en`` to the test enable of ``u_encoder.u_final_gate``
+     - -266.9 ps
+     - the input delay counts from the mean arrival (497.6 ps), the gate is clocked at 244.3 ps
+   * - ``u_reset_sync.reset_n`` to the enable of a counter gate
+     - -178.7 ps
+     - launched at 527.1 ps by the delayed register tree, captured by the gate at 309.9 ps
+   * - ``scan_en`` to ``u_decoder.u_output.skid_data[166]``
+     - -70.6 ps
+     - a 459 ps buffer tree to 14,500 scan enables, captured at 394.2 ps
+   * - ``u_encoder.hash_address[2][0]`` to an encode table (hold, fast)
+     - -103.8 ps
+     - the table's clock pin adds 69.7 ps on its leaf
+
+The setup repair cannot recover the clock-gate paths by sizing. After 180 iterations it still stood at -163 ps, and
+in the main run it had passed 1,826 iterations at -152.3 ps on 8,677 endpoints, so it was stopped.
+
+Fixes
+-----
+
+Port registers. ``flow/port_clocks.tcl`` measures the late arrival of each port register against the mean of all
+``clk`` registers at the slow corner. A register more than 25 ps early gets one more delay buffer on its clock net,
+and one more than 25 ps late moves up to the net that feeds its leaf buffer, in up to four rounds. The edits are made
+in the database, because ``insert_buffer`` stops with EST-0104 once a clock pin has been reconnected.
+
+.. code-block:: text
+
+   [INFO FLW-0930] Port clock round 1: mean 516.5 ps, 6 late and 2096 early registers.
+   [INFO FLW-0930] Port clock round 4: mean 522.9 ps, 0 late and 4 early registers.
+   [INFO FLW-0931] 11 late port registers moved up a stage, 157 delay buffers added.
+   [INFO FLW-0932] Port registers from -24.8 to +33.3 ps about the mean at the slow corner.
+
+Repair. After the tree only hold is repaired (``repair_timing -hold``). With a hold margin of 10 ps it stopped after
+15,422 buffers (RSZ-0060, buffer limit of 20% of the instances). Without a margin and with the limit at 30% it
+finished:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5446 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 10385 hold buffers.
+   worst slack max -346.74
+   worst slack min -5.38
+
+Most of those endpoints are scan inputs, where a chain passes between the subtrees of different clock gates, which
+arrive up to 85 ps apart at the fast corner. The remaining hold miss is ``scan_out[15]``, whose register chain the
+constraints time on ``clk`` while its flops are clocked by ``reg_clk`` at 193 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placed, ideal clocks
+     - after the tree
+   * - setup WNS, slow corner
+     - +1.2 ps
+     - -346.7 ps
+   * - hold WNS, fast corner
+     - +5.8 ps
+     - -5.4 ps
+   * - ``clk`` insertion, slow corner
+     -
+     - 424.7 to 597.9 ps, mean 488.2 ps
+   * - ``clk`` register skew, slow corner
+     -
+     - 173.2 ps
+   * - hold buffers
+     -
+     - 10,385
+   * - port clock delay buffers
+     -
+     - 157
+
+Clock report on the final tree
+------------------------------
+
+.. code-block:: text
+
+   slow   host_wr_in   registers  1056  from mean  -14.8 to   +7.7 ps  spread  22.5 ps  pass
+   slow   host_rd_in   registers     6  from mean  +17.8 to  +34.2 ps  spread  16.3 ps  FAIL
+   slow   host_rd_out  registers   530  from mean   -8.3 to  +31.7 ps  spread  40.0 ps  FAIL
+   slow   mem_wr_out   registers   531  from mean   +2.4 to  +14.2 ps  spread  11.9 ps  pass
+   slow   mem_rd_in    registers   587  from mean  -20.2 to   +1.3 ps  spread  21.5 ps  pass
+   slow   pass_in      registers   576  from mean  -21.0 to  +14.1 ps  spread  35.1 ps  pass
+   slow   pass_out     registers   576  from mean  -18.5 to   +2.3 ps  spread  20.8 ps  pass
+
+Every interface but the host read side is now within 30 ps at the slow corner. The host read output flags stay 32 to
+34 ps late: moved up a stage they come out 45 ps early, and a delay buffer takes them back past the limit.
+
+Left open
+---------
+
+The setup misses at the clock gates need the gated subtrees to be shallower than the margin they leave, which the
+tree builder does not offer, so the gates would have to be replicated next to their registers. The ``scan_en`` and
+``reg_clk`` cases also depend on how the constraints time the test enable and the register chain in ``func``.
