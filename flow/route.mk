@@ -15,6 +15,7 @@ export HOLD_SLACK_MARGIN = 0
 # routing
 # Hold is repaired once, after the tree. The repair at global routing, which has no iteration bound, is skipped.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 
 # typical view for the clock report
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -1,6 +1,9 @@
 Run 07: scan chains, clock tree and routing
 ===========================================
 
+.. image:: 07_clock_tree.png
+   :width: 640
+
 This run rebuilds the design with the scan chains stitched after global placement and takes it through the clock
 tree with ``make -f flow/flow.mk final`` on eight threads. The clock-tree step was first tried on the placed database
 of run 06, which has no chains, to find the failures of the stock tree before the main run reached it. Timing figures
@@ -99,7 +102,7 @@ finished:
    worst slack min -5.38
 
 Most of those endpoints are scan inputs, where a chain passes between the subtrees of different clock gates, which
-arrive up to 85 ps apart at the fast corner. The remaining hold miss is ``scan_out[15]``, whose register chain the
+arrive up to 91 ps apart at the fast corner. The remaining hold miss is ``scan_out[15]``, whose register chain the
 constraints time on ``clk`` while its flops are clocked by ``reg_clk`` at 193 ps.
 
 .. list-table::
@@ -141,7 +144,60 @@ Clock report on the final tree
    slow   pass_out     registers   576  from mean  -18.5 to   +2.3 ps  spread  20.8 ps  pass
 
 Every interface but the host read side is now within 30 ps at the slow corner. The host read output flags stay 32 to
-34 ps late: moved up a stage they come out 45 ps early, and a delay buffer takes them back past the limit.
+34 ps late: moved up a stage they come out 45 ps early, and a delay buffer takes them back past the limit. At the
+typical corner only ``host_rd_in`` fails (+32.2 ps), and at the fast corner every interface passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion
+     - mean
+     - register skew
+     - ``reg_clk`` insertion
+   * - slow
+     - 424.7 to 597.9 ps
+     - 488.2 ps
+     - 173.2 ps
+     - 191.4 to 194.3 ps
+   * - typical
+     - 293.5 to 410.6 ps
+     - 338.9 ps
+     - 117.1 ps
+     - 132.2 to 133.2 ps
+   * - fast
+     - 218.5 to 309.2 ps
+     - 253.6 ps
+     - 90.7 ps
+     - 97.8 to 98.4 ps
+
+After the tree the design has 83,324 cells without taps, 21,740 of them buffers, 11,778 um2 of standard cells with
+taps, 51.8% utilization and 17.5% SLVT.
+
+Global routing
+--------------
+
+Global routing of 84,159 nets, with the stock 25% derating of every layer, ended with overflow after 30 extra
+iterations. Pin access alone took 8 min 43 s.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              699704        351494           50.23%             3 /  0 / 30
+   M3              988608        492438           49.81%             0 /  1 /  4
+   M4              755937        335928           44.44%             2 /  0 / 41
+   M5              777352        242979           31.26%             0 /  2 /  9
+   M6              538476        162450           30.17%             2 /  0 / 20
+   M7              543181         40784            7.51%             0 /  1 /  1
+   Total          4303258       1626073           37.79%             7 /  4 / 105
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 6%
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The congestion report names 64 gcells, each one or two tracks over. Fifty-eight of them lie between x = 10 and 30 um
+and y = 40 and 120 um, in the host write band under the west pins, where the 1,056 ingress flops, their delay buffers
+and the hold buffers of their chains meet the 529 input wires. The other six are in the north-east corner. Demand is
+38% of the derated resources, so the overflow is local, and ``flow/pre_global_route.tcl`` lowers the derating to 10%
+before global routing.
 
 Left open
 ---------
