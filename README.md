@@ -15,8 +15,8 @@ testbench in [doc/verification.rst](doc/verification.rst) and the runs in [runs/
 
 ## Targets and results
 
-The design is not signed off. Placement meets the timing target, and routing, the clock tree, scan chains and the
-full sign-off run are still open. Figures come from commit `trial-netlist` and the runs named beside them.
+The design is not signed off. Placement meets the timing target, and the clock tree, routing and the full
+sign-off run are still open. Figures come from commit `trial-netlist` and the runs named beside them.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -57,7 +57,12 @@ copies none of its files.
 
 ## Open items
 
-- Clock tree, scan chain stitching, routing, GDS and the full sign-off run in both modes.
+- Clock tree (run 07): scan chains are stitched and the tree is built, but setup falls to -346.7 ps at SS after it,
+  because the clock gates arrive up to 200 ps before the registers they feed. The gated subtrees must be balanced
+  against the ungated registers before routing is judged. Host read port registers sit 32 to 34 ps from the mean
+  arrival at SS, against 30.
+- Detailed routing, GDS, static IR drop and the full sign-off run in both modes have not been run, and RTL freeze is
+  not declared.
 - The design has about 69,600 placed cells against the estimate of 50,000, already at the smallest planned
   `LOOKAHEAD` of 16.
 - CI took 20.6 minutes from a clean clone in rehearsal, against an aim of 20.
