@@ -171,6 +171,18 @@ typical corner only ``host_rd_in`` fails (+32.2 ps), and at the fast corner ever
      - 90.7 ps
      - 97.8 to 98.4 ps
 
+Measured afresh on the written database, with the reference pins chosen again, the tree stage stands at:
+
+.. code-block:: text
+
+   corner slow setup_wns -409.4 setup_tns -1049752.9 hold_wns  -5.7 hold_tns   -6.4
+   corner fast setup_wns  +20.8 setup_tns       0.0 hold_wns -20.5 hold_tns -114.2
+   setup violating endpoints 14217
+
+Nearly every scan enable fails setup at the slow corner, by 74 ps on average. The 400 ps input budget of
+``scan_en`` in ``func`` counts from the mean arrival, so its tree to 14,576 scan flops has what is left after the
+budget, and every flop clocked before the mean loses the difference.
+
 After the tree the design has 83,324 cells without taps, 21,740 of them buffers, 11,778 um2 of standard cells with
 taps, 51.8% utilization and 17.5% SLVT.
 
@@ -197,7 +209,41 @@ The congestion report names 64 gcells, each one or two tracks over. Fifty-eight 
 and y = 40 and 120 um, in the host write band under the west pins, where the 1,056 ingress flops, their delay buffers
 and the hold buffers of their chains meet the 529 input wires. The other six are in the north-east corner. Demand is
 38% of the derated resources, so the overflow is local, and ``flow/pre_global_route.tcl`` lowers the derating to 10%
-before global routing.
+before global routing. With it the router cleared the overflow in 16 extra iterations:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              822813        334468           40.65%             0 /  0 /  0
+   M3             1160777        417765           35.99%             0 /  0 /  0
+   M4              850269        316156           37.18%             0 /  0 /  0
+   M5              881859        179037           20.30%             0 /  0 /  0
+   M6              698054        185403           26.56%             0 /  0 /  0
+   M7              707541         30089            4.25%             0 /  0 /  0
+   Total          5121313       1462918           28.57%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 987243 um
+   [INFO ANT-0002] Found 0 net violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derating 25%
+     - derating 10%
+   * - total overflow
+     - 105
+     - 0
+   * - gcells over capacity
+     - 64
+     - 0
+   * - wire length
+     - 1,108,797 um
+     - 987,243 um
+   * - global-routing step, with pin access
+     - failed after 15 min 54 s
+     - 17 min 7 s
+
+The kit's LEF has no antenna rules, so the antenna repair found nothing to do.
 
 Left open
 ---------

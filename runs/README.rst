@@ -4,7 +4,8 @@ Runs
 Each run is recorded here with the stage that it reached. Timing is setup at the slow corner and hold at the fast
 corner of the ``func`` constraints, from the placement parasitics of the flow, so it is an estimate until extraction.
 SRAM figures rest on the typical-only fakeram views and are estimates. Area is the standard-cell area with taps, and
-cells count placed standard cells without taps and endcaps. No run has been routed yet, so there is no DRC count.
+cells count placed standard cells without taps and endcaps. No run has been detail-routed yet, so there is no DRC
+count. The overflow is that of global placement up to run 06 and that of global routing from run 07 on.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +15,7 @@ cells count placed standard cells without taps and endcaps. No run has been rout
      - setup WNS (ps)
      - setup TNS (ns)
      - hold WNS (ps)
-     - placement overflow
+     - overflow
      - DRC
      - area (um2)
      - cells
@@ -81,3 +82,12 @@ cells count placed standard cells without taps and endcaps. No run has been rout
      - not routed
      - 10,467
      - 69,630
+   * - `07 <07_clock_tree.rst>`_
+     - global route, no overflow
+     - -409.4
+     - -1,049.8
+     - -20.5
+     - 0
+     - not detail-routed
+     - 11,778
+     - 83,324
