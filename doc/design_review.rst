@@ -92,7 +92,8 @@ plusargs, as the sign-off bench check names them.
      - Sixteen balanced chains cannot include a register-domain chain of about 80 flops.
      - minor
      - Fifteen balanced core chains of about 930 flops and one short register-domain chain.
-     - Owed by chain stitching: the scan shift simulation and the chain check of the floorplan script.
+     - Scan shift simulation through every chain (``make scan-shift``), and the chain report of the stitching step
+       (run 07).
    * - R12
      - Channels of 12 to 14 um between facing macros are rows under 14 um, which get no taps.
      - minor
