@@ -245,9 +245,29 @@ before global routing. With it the router cleared the overflow in 16 extra itera
 
 The kit's LEF has no antenna rules, so the antenna repair found nothing to do.
 
+Detailed routing
+----------------
+
+Detailed routing started at once. Its pin access took another 9 min 4 s, and the first of up to 64 iterations had
+covered 20% of the design in 6 min 54 s with 17.6 GB of memory when it was stopped so as not to run past the end of
+the session. No DRC count, filler, GDS or final report exists yet, and sign-off was not run.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       Completing 20% with 0 violations.
+       elapsed time = 00:06:54, memory = 17584.46 (MB).
+
 Left open
 ---------
 
-The setup misses at the clock gates need the gated subtrees to be shallower than the margin they leave, which the
-tree builder does not offer, so the gates would have to be replicated next to their registers. The ``scan_en`` and
-``reg_clk`` cases also depend on how the constraints time the test enable and the register chain in ``func``.
+- ``make -f flow/flow.mk final`` resumes at detailed routing and goes on to filler, the final report with the M8 and
+  M9 resistances, and ``6_final.gds``. At this size detailed routing will take most of an hour on eight threads.
+- Setup fails at the slow corner on nearly every scan enable and on the clock-gate enables and test enables. The gated
+  subtrees arrive up to 200 ps after their gates, which the tree builder does not reduce, so the gates would have to
+  be replicated next to their registers. The ``scan_en`` budget in ``func`` also leaves its 14,576-load tree no room
+  for the skew, and the register chain of ``reg_clk`` is timed against ``clk`` in ``func``.
+- Hold fails by 20.5 ps at the fast corner after 10,385 hold buffers, at ``scan_out[15]`` among others.
+- The host read flags miss the 30 ps port-register window by up to 4.2 ps at the slow corner and 2.2 ps at the
+  typical corner.
