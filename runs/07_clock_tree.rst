@@ -262,8 +262,9 @@ the session. No DRC count, filler, GDS or final report exists yet, and sign-off 
 Left open
 ---------
 
-- ``make -f flow/flow.mk final`` resumes at detailed routing and goes on to filler, the final report with the M8 and
-  M9 resistances, and ``6_final.gds``. At this size detailed routing will take most of an hour on eight threads.
+- ``make -f flow/flow.mk final`` resumes at the routing stage, global routing again and then detailed routing, and
+  goes on to filler, the final report with the M8 and M9 resistances, and ``6_final.gds``. At this size detailed
+  routing will take most of an hour on eight threads.
 - Setup fails at the slow corner on nearly every scan enable and on the clock-gate enables and test enables. The gated
   subtrees arrive up to 200 ps after their gates, which the tree builder does not reduce, so the gates would have to
   be replicated next to their registers. The ``scan_en`` budget in ``func`` also leaves its 14,576-load tree no room
