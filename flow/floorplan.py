@@ -13,7 +13,9 @@ ASPECT_RATIO = 1.3
 MACRO_GRID = 2.16
 DIE_MARGIN = MACRO_GRID
 CHANNEL = 14.0
-BAND_DENSITY = 0.5
+# Port registers take 30% of their band. At 50% the bands filled up with the hold, scan-enable and clock
+# buffers that join them, and detailed routing met its violations there (run 09).
+BAND_DENSITY = 0.3
 BUMP_PITCH = 40.0
 DECODE_REGION = 36.0
 
@@ -29,6 +31,7 @@ STRAPS = {
 TRACKS = {
     "M4": {"offset": 0.012, "pitch": 0.048},
     "M5": {"offset": 0.012, "pitch": 0.048},
+    "M6": {"offset": 0.016, "pitch": 0.064},
 }
 
 FLOP_UPGRADE = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
@@ -131,6 +134,10 @@ def spread(names, tracks):
     return [(name, tracks[int(index * step + step / 2)]) for index, name in enumerate(names)]
 
 
+def pass_band_height(count, flop_width, left, right):
+    return snap_up(count * flop_width * ROW_HEIGHT / BAND_DENSITY / (right - left), ROW_HEIGHT)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -193,14 +200,44 @@ def main():
     def side(edge, layer, names, start, end, blocked=()):
         pins.extend((name, edge, layer, position) for name, position in spread(names, free_tracks(layer, start, end, blocked)))
 
+    # A stream's pins face its band only, on the M4 tracks and the M6 tracks clear of the straps, taken in turn by
+    # height. Pins beside a macro made their nets cross it and come down at the band's corner, where detailed
+    # routing met most of its violations (run 09).
+    horizontal_straps = strap_spans("M6", y0, y0, y1)
+
+    def stream_side(edge, names, start, end):
+        tracks = sorted([(position, "M4") for position in free_tracks("M4", start, end)] +
+                        [(position, "M6") for position in free_tracks("M6", start, end, horizontal_straps)])
+        if len(tracks) < len(names):
+            raise SystemExit(f"{len(names)} pins do not fit on {len(tracks)} tracks")
+        step = len(tracks) / len(names)
+        for index, name in enumerate(names):
+            position, layer = tracks[int(index * step + step / 2)]
+            pins.append((name, edge, layer, position))
+
     host_write = group_bits(ports, [r"host_wr_valid", r"host_wr_ready", r"host_wr_tag", r"host_wr_data"])
     host_read = group_bits(ports, [r"host_rd_valid", r"host_rd_ready", r"host_rd_error", r"host_rd_tag", r"host_rd_data"])
     memory_write = group_bits(ports, [r"mem_wr_valid", r"mem_wr_ready", r"mem_wr_header", r"mem_wr_tag", r"mem_wr_data"])
     memory_read = group_bits(ports, [r"mem_rd_valid", r"mem_rd_ready", r"mem_rd_header", r"mem_rd_tag", r"mem_rd_data"])
-    side("west", "M4", list(reversed(host_write)), half + edge_gap, y1 - edge_gap)
-    side("west", "M4", host_read, y0 + edge_gap, half - edge_gap)
-    side("east", "M4", list(reversed(memory_write)), half + edge_gap, y1 - edge_gap)
-    side("east", "M4", memory_read, y0 + edge_gap, half - edge_gap)
+    # Stream registers stand in bands along their own pins, clear of the macro rows and the pass-through bands.
+    north_macros = y1 - macro_height
+    south_macros = y0 + macro_height
+    flop_width, _ = sizes["SDFHx1_ASAP7_75t_R"]
+    pass_in = group_bits(ports, [r"pass_in"])
+    band_height = pass_band_height(len(pass_in), flop_width, x0 + 2 * core_width / 3, x1)
+    stream_spans = {
+        "host_write": (half, north_macros),
+        "host_read": (south_macros, half),
+        "memory_write": (half, y1 - band_height - 1.0),
+        "memory_read": (y0 + band_height + 1.0, half),
+    }
+    stream_spans = {name: (snap_up(bottom, ROW_HEIGHT), snap_down(top, ROW_HEIGHT))
+                    for name, (bottom, top) in stream_spans.items()}
+    for name, edge, bits_of in [("host_write", "west", list(reversed(host_write))), ("host_read", "west", host_read),
+                                ("memory_write", "east", list(reversed(memory_write))),
+                                ("memory_read", "east", memory_read)]:
+        bottom, top = stream_spans[name]
+        stream_side(edge, bits_of, bottom + edge_gap, top - edge_gap)
 
     vertical_straps = strap_spans("M5", x0, x0, x1) + strap_spans("M7", x0, x0, x1)
     register = group_bits(ports, [r"reg_clk", r"reg_rst_n", r"reg_req", r"reg_ack", r"reg_write", r"reg_addr", r"reg_wdata", r"reg_rdata"])
@@ -210,7 +247,6 @@ def main():
     pins.append(("clk", "north", "M5", clock_tracks[len(clock_tracks) // 2 - 1]))
     pins.append(("rst_n", "north", "M5", clock_tracks[len(clock_tracks) // 2 + 1]))
 
-    pass_in = group_bits(ports, [r"pass_in"])
     pass_out = group_bits(ports, [r"pass_out"])
     pass_start = x0 + 2 * core_width / 3
     pass_tracks = spread(list(reversed(pass_in)), free_tracks("M5", pass_start, x1 - edge_gap, vertical_straps))
@@ -224,26 +260,21 @@ def main():
         raise SystemExit(f"ports without a pin side: {' '.join(missing[:8])}")
 
     # pass-through bands
-    flop_width, _ = sizes["SDFHx1_ASAP7_75t_R"]
     band_left = max(sample_edge + channel, snap_down(pass_tracks[0][1] - 1.0, SITE_WIDTH))
     band_right = min(x1, snap_up(pass_tracks[-1][1] + 1.0, SITE_WIDTH))
-    band_area = len(pass_in) * flop_width * ROW_HEIGHT / BAND_DENSITY
-    band_height = snap_up(band_area / (band_right - band_left), ROW_HEIGHT)
+    if band_height != pass_band_height(len(pass_in), flop_width, band_left, band_right):
+        raise SystemExit("the pass-through band spans other x than its pins")
 
-    # Stream registers stand in bands along their own pins, clear of the macro rows and the pass-through bands.
-    # A band takes two flops for each pin at half density, since a line is held in an ingress register and a copy.
+    # A band takes two flops for each pin at BAND_DENSITY, since a line is held in an ingress register and a copy.
     port_bands = []
-    north_macros = y1 - macro_height
-    south_macros = y0 + macro_height
     stream_bands = [
-        ("host_write", "host_wr_*", "in", "west", half, north_macros, len(host_write)),
-        ("host_read", "host_rd_*", "out", "west", south_macros, half, len(host_read)),
-        ("memory_write", "mem_wr_*", "out", "east", half, y1 - band_height - 1.0, len(memory_write)),
-        ("memory_read", "mem_rd_*", "in", "east", y0 + band_height + 1.0, half, len(memory_read)),
+        ("host_write", "host_wr_*", "in", "west", len(host_write)),
+        ("host_read", "host_rd_*", "out", "west", len(host_read)),
+        ("memory_write", "mem_wr_*", "out", "east", len(memory_write)),
+        ("memory_read", "mem_rd_*", "in", "east", len(memory_read)),
     ]
-    for name, pattern, direction, edge, bottom, top, count in stream_bands:
-        bottom = snap_up(bottom, ROW_HEIGHT)
-        top = snap_down(top, ROW_HEIGHT)
+    for name, pattern, direction, edge, count in stream_bands:
+        bottom, top = stream_spans[name]
         depth = snap_up(2 * count * flop_width * ROW_HEIGHT / BAND_DENSITY / (top - bottom), SITE_WIDTH)
         left, right = (x0, x0 + depth) if edge == "west" else (x1 - depth, x1)
         port_bands.append((name, pattern, direction, left, bottom, right, top))
