@@ -349,6 +349,14 @@ around a channel of at least 14 um, and any other gap between macros is either c
 registers and tag comparators sit in the channels between encode tables, and the rank and assembly logic in the
 channels between the dictionaries. The lookahead and decode loops sit in the lower half east of the dictionaries.
 
+Each stream's registers stand in a band along its pins: the host streams on the west edge between the macro rows, the
+memory streams on the east edge between the pass-through bands. A band is sized for two flops a pin at 30% density,
+which leaves room for the hold, scan-enable and clock buffers that join it. A stream's pins face its own band only,
+on the M4 tracks and the M6 tracks clear of the straps, taken in turn by height. In run 09 the host write pins ran
+along the whole upper half of the west edge, beside the encode table at the corner, and the bands were at 50%; the
+nets of the pins beside the macro came down at the band's corner, and most of the detailed router's violations lay
+there and in the full bands.
+
 The cell area was estimated at 7,800 um2 and the macros take 4,565 um2 (four of 16.72 by 42.0 um and five of 8.36 by
 42.0 um). At 46% utilization that gives a core of about 26,900 um2, near 188 by 144 um at 1.3 to 1. The north row of
 macros then needs 4 x 16.72 + 8.36 um plus three channels of 14 um, one for each encode pair and one in front of the

@@ -43,7 +43,7 @@ PLACE_STAMP := $(STAMPS)/place-$(call digest,$(PLACE_INPUTS))-$(notdir $(GLOBAL_
 CTS_INPUTS = $(addprefix $(FLOW_DIR)/,route.mk pre_cts.tcl clone_clock_gates.tcl scan_enable_tree.tcl location_groups.tcl post_cts.tcl sram_clocks.tcl port_clocks.tcl join_regions.tcl)
 ROUTE_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_global_route.tcl
 FINAL_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/final_report.tcl
-ECO_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco_timing.tcl
+ECO_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/eco_apply.tcl
 CTS_STAMP := $(STAMPS)/cts-$(call digest,$(CTS_INPUTS))-$(notdir $(PLACE_STAMP))
 ROUTE_STAMP := $(STAMPS)/route-$(call digest,$(ROUTE_INPUTS))-$(notdir $(CTS_STAMP))
 FINAL_STAMP := $(STAMPS)/final-$(call digest,$(FINAL_INPUTS))-$(notdir $(ROUTE_STAMP))
@@ -112,6 +112,7 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 $(ECO_STAMP): | $(FINAL_STAMP)
 	rm -f $(STAMPS)/eco-*
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_timing.tcl RUN_LOG_NAME_STEM=7_eco_timing
+	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=7_eco_apply
 	$(LATE_ORFS) do-gds
 	touch $@
 
