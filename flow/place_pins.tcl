@@ -8,9 +8,11 @@ set die_y1 [ord::dbu_to_microns [$die yMax]]
 suppress_message PPL 70
 
 set pin_length 0.192
-set pin_width 0.024
+# the minimum width of each pin layer
+set pin_widths {M4 0.024 M5 0.024 M6 0.032}
 foreach pin $pin_plan {
   lassign $pin name edge layer position
+  set pin_width [dict get $pin_widths $layer]
   set locations [dict create west [list 0 $position] east [list $die_x1 $position] \
     north [list $position $die_y1] south [list $position 0]]
   set location [dict get $locations $edge]
