@@ -1,27 +1,57 @@
-# The resizer puts its buffers in no region, and legalization would push them out of a fence they serve, so a
-# buffer or inverter whose every neighbour lies in one region joins it.
+# The resizer puts its buffers in no region, and legalization would push them out of a fence they serve. Buffers and
+# inverters in no region are taken in chains joined by signal nets: a chain whose other neighbours (and ports) lie in
+# one region and nowhere else joins that region. A chain counts a port's buffer and the inverter ahead of it, which
+# stand at the pin inside a band; left out, legalization could not move them the band's depth (DPL-0036).
 set block [ord::get_db_block]
-set joined 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set groups {}
+
+proc join_candidate {inst} {
+  return [expr {[$inst getGroup] eq "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}]
+}
+
+proc join_neighbours {inst} {
+  set found {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 64} {
       continue
     }
     foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour ne $inst} {
+      if {[$other getInst] ne $inst} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return $found
+}
+
+set joined 0
+set seen [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $seen $inst] || ![join_candidate $inst]} {
+    continue
+  }
+  # the chain of region-less buffers and inverters that holds this one
+  set chain [list $inst]
+  dict set seen $inst 1
+  set groups [dict create]
+  for {set index 0} {$index < [llength $chain]} {incr index} {
+    foreach neighbour [join_neighbours [lindex $chain $index]] {
+      if {[join_candidate $neighbour]} {
+        if {![dict exists $seen $neighbour]} {
+          dict set seen $neighbour 1
+          lappend chain $neighbour
+        }
+      } else {
         dict set groups [$neighbour getGroup] 1
       }
     }
   }
   if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ne "NULL"} {
-    [lindex [dict keys $groups] 0] addInst $inst
-    incr joined
+    set group [lindex [dict keys $groups] 0]
+    foreach member $chain {
+      $group addInst $member
+      incr joined
+    }
   }
 }
 utl::info FLW 908 "$joined buffers joined the region of their neighbours."
