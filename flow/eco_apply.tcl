@@ -12,21 +12,21 @@ set in [open $::env(RESULTS_DIR)/7_eco_swaps.txt]
 set swaps 0
 while {[gets $in line] >= 0} {
   if {[llength $line] != 3} {
-    utl::error FLW 943 "Unreadable swap line: $line"
+    utl::error FLW 953 "Unreadable swap line: $line"
   }
   lassign $line name old new
   set inst [$block findInst $name]
   set master [$db findMaster $new]
   if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old} {
-    utl::error FLW 944 "Swap $line does not fit the routed database."
+    utl::error FLW 954 "Swap $line does not fit the routed database."
   }
   if {![$inst swapMaster $master]} {
-    utl::error FLW 945 "swapMaster failed on $name."
+    utl::error FLW 955 "swapMaster failed on $name."
   }
   incr swaps
 }
 close $in
-utl::info FLW 946 "$swaps threshold-voltage swaps applied."
+utl::info FLW 956 "$swaps threshold-voltage swaps applied."
 global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_final.odb

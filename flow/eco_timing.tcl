@@ -29,14 +29,14 @@ report_tns -digits 1
 
 set insts [$block getInsts]
 if {[llength $insts] != [dict size $before]} {
-  utl::error FLW 940 "The repair changed the instance count from [dict size $before] to [llength $insts]."
+  utl::error FLW 950 "The repair changed the instance count from [dict size $before] to [llength $insts]."
 }
 set out [open $::env(RESULTS_DIR)/7_eco_swaps.txt w]
 set swaps 0
 foreach inst $insts {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    utl::error FLW 941 "The repair added $name."
+    utl::error FLW 951 "The repair added $name."
   }
   set master [[$inst getMaster] getName]
   if {$master ne [dict get $before $name]} {
@@ -45,4 +45,4 @@ foreach inst $insts {
   }
 }
 close $out
-utl::info FLW 942 "$swaps threshold-voltage swaps written to 7_eco_swaps.txt."
+utl::info FLW 952 "$swaps threshold-voltage swaps written to 7_eco_swaps.txt."

@@ -55,3 +55,26 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 908 "$joined buffers joined the region of their neighbours."
+
+# Every member of a region is moved inside it before legalization. The legalizer places a group's cells one by one
+# within its reach; if any member lies out of reach, it gives up on the whole group and packs every member against
+# the region's edges (its brick placement), which emptied the middle of the decode regions and of the memory bands
+# and crowded their rims. In run 09 those rims were two of the three places where detailed routing failed.
+set clamped 0
+foreach group [$block getGroups] {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  foreach inst [$group getInsts] {
+    if {[$inst isFixed]} {
+      continue
+    }
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+    set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+    if {$inside_x != $x || $inside_y != $y} {
+      $inst setLocation $inside_x $inside_y
+      incr clamped
+    }
+  }
+}
+utl::info FLW 916 "$clamped region members moved inside their regions."

@@ -1,12 +1,14 @@
 source $::env(FLOW_SCRIPTS)/clone_clock_gates.tcl
 source $::env(FLOW_SCRIPTS)/scan_enable_tree.tcl
 global_connect
+source $::env(FLOW_SCRIPTS)/join_regions.tcl
 detailed_placement
 utl::info FLW 941 "Placement violations after gate copies and the scan_en tree [check_placement -verbose]."
 
 # The copies load the gates' enable nets, whose buffering is repaired again.
 estimate_parasitics -placement
 repair_design
+source $::env(FLOW_SCRIPTS)/join_regions.tcl
 detailed_placement
 
 # The tree is built on the root nets alone. Each gate drives its registers directly, so the gates are the tree's
