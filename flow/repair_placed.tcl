@@ -3,6 +3,11 @@ load_design 3_5_place_dp.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_SCRIPTS)/loop_vt.tcl
 
+# scan_en is left out of this repair. Its placement buffers are removed and its tree is built by location before the
+# clock tree (flow/scan_enable_tree.tcl), and its paths are repaired against the built tree in flow/post_cts.tcl.
+# Timed here with ideal clocks, its 12,306 test-enable endpoints at -62 ps held the repair for hours.
+set_false_path -from [get_ports scan_en]
+
 # Legalization after the first round moves repair buffers in the dense decode regions, so a second round
 # repairs what it cost.
 foreach round {1 2} {
