@@ -16,8 +16,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The extracted parasitics are written and read once for each corner. Left as extracted in this session of two
+# corners, they gave +61 ps of setup slack at the slow corner in run 10, where the same parasitics read for each
+# corner gave -108 ps.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/7_eco_timing.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_timing.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

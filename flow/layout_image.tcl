@@ -11,6 +11,8 @@ if {[info exists ::env(LAYOUT_ROUTED)] && $::env(LAYOUT_ROUTED)} {
   foreach layer {M2 M3 M4 M5 M6 M7} {
     gui::set_display_controls "Layers/$layer" visible true
   }
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
 } else {

@@ -147,11 +147,14 @@ def check_cells(block, settings, dont_use):
     plain_flops = []
     for inst in block.getInsts():
         master = inst.getMaster()
-        area += master.getWidth() * master.getHeight()
-        if master.isBlock() or master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER"):
-            continue
         name = master.getName()
-        if name.startswith(("TAPCELL", "FILLER", "DECAP")):
+        # Filler cells close the rows after routing and are not counted as used area.
+        if master.getType() == "CORE_SPACER" or name.startswith("FILLER"):
+            continue
+        area += master.getWidth() * master.getHeight()
+        if master.isBlock() or master.getType() in ("CORE_WELLTAP", "ENDCAP"):
+            continue
+        if name.startswith(("TAPCELL", "DECAP")):
             continue
         cells += 1
         if name.endswith("_SL"):

@@ -12,7 +12,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-SIM_MODELS = ["sim/sram/fakeram_256x64.sv", "sim/sram/fakeram7_256x32.sv", "sim/cells/ICGx1_ASAP7_75t_R.sv"]
+SIM_MODELS = ["sim/sram/fakeram_256x64.sv", "sim/sram/fakeram7_256x32.sv", "sim/cells/ICGx1_ASAP7_75t_R.sv",
+               "sim/cells/ICGx4_ASAP7_75t_R.sv"]
 LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 FLAVORS = ["RVT", "SLVT"]
 PERIOD_NS = 10
@@ -274,7 +275,14 @@ def main():
     if args.db:
         netlist = build / "scan_stitched.v"
         script = build / "write_netlist.tcl"
-        script.write_text(f"read_db {args.db.resolve()}\nwrite_verilog {netlist}\n")
+        # filler and decap cells of a routed database have no function and no model
+        script.write_text(
+            f"read_db {args.db.resolve()}\n"
+            "set fill {}\n"
+            "foreach lib [[ord::get_db] getLibs] { foreach master [$lib getMasters] {\n"
+            "  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {\n"
+            "    lappend fill [$master getName] } } }\n"
+            f"write_verilog -remove_cells $fill {netlist}\n")
         run(["openroad", "-no_splash", "-exit", str(script)], build / "write_netlist.log", 600)
     text = netlist.read_text()
     if not re.search(r"^module\s+mcl_lane\b", text, re.M):
