@@ -106,6 +106,7 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 	$(LATE_ORFS) clean_finish
 	$(LATE_ORFS) do-finish
 	$(LATE_ORFS) do-gds
+	cp $(RESULTS)/6_final.spef $(RESULTS)/6_final_route.spef
 	touch $@
 
 # timing closure on the routed database, then the GDS again
