@@ -8,13 +8,18 @@ read_sdc $::env(FLOW_SDC)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+# swapMaster passes through the global router's callbacks, which need an incremental route started (see
+# flow/eco_timing.tcl). Nothing is routed again.
+global_route -start_incremental
 set in [open $::env(RESULTS_DIR)/7_eco_swaps.txt]
 set swaps 0
 while {[gets $in line] >= 0} {
-  if {[llength $line] != 3} {
+  # split on spaces, not read as a Tcl list, which would drop the backslashes of escaped instance names
+  set fields [split [string trim $line] " "]
+  if {[llength $fields] != 3} {
     utl::error FLW 953 "Unreadable swap line: $line"
   }
-  lassign $line name old new
+  lassign $fields name old new
   set inst [$block findInst $name]
   set master [$db findMaster $new]
   if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old} {

@@ -2,10 +2,11 @@ Runs
 ====
 
 Each run is recorded here with the stage that it reached. Timing is setup at the slow corner and hold at the fast
-corner of the ``func`` constraints, from the placement parasitics of the flow, so it is an estimate until extraction.
+corner of the ``func`` constraints, from the placement parasitics of the flow up to run 09, and from sign-off's
+extraction of the routed layout from run 10 on.
 SRAM figures rest on the typical-only fakeram views and are estimates. Area is the standard-cell area with taps, and
 cells count placed standard cells without taps and endcaps. The DRC column counts the detailed router's
-violations, and no run has been routed to the end yet. The overflow is that of global placement up to run 06 and
+violations; run 10 is the first routed to the end. The overflow is that of global placement up to run 06 and
 that of global routing from run 07 on.
 
 .. list-table::
@@ -110,3 +111,12 @@ that of global routing from run 07 on.
      - 1,309 after pass 7
      - 11,349
      - 78,167
+   * - `10 <10_full_pass.rst>`_
+     - GDS and ``signoff run`` in both modes
+     - -108.1
+     - -63.5
+     - -13.9
+     - 0
+     - 0
+     - 11,339
+     - 78,090

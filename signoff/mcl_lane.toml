@@ -1,5 +1,7 @@
 include = "signoff/mcl_lane.limits.toml"
 design = "design.json"
+# The timing audit of the func mode at SS ran past its 60-minute time-out on the routed database (run 10).
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/mcl_lane/base/1_2_yosys.v"

@@ -7,7 +7,7 @@ from a fixed split of each line. Both directions are 512-bit valid/ready streams
 neighbouring channel's 576-bit read-return bus through two register stages. It is implemented flat with nine SRAM
 macros.
 
-<img src="runs/08_clock_gates.png" width="360" alt="placement density of mcl_lane after the clock tree, run 08">
+<img src="runs/10_routed.png" width="360" alt="signal wires of mcl_lane on M2 to M7 after detailed routing, run 10">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the
@@ -21,25 +21,28 @@ finding or a failing test.
 
 ## Targets and results
 
-The design is not signed off. Run 09 took the frozen RTL through the clock tree and global routing, and its detailed
-routing was stopped before it converged (run record 09). Figures name the run or check that made them.
+The design is not signed off. Run 10 took the frozen RTL to GDS, routed without a violation, and ran `signoff run`
+in both modes (run record 10): setup at the slow corner, hold at every corner, the slew limit at the slow corner
+and the static drop miss; four timing checks did not finish; the rest passes. Every miss has a row in
+`signoff/pending`. Figures name the run or check that made them.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | -0.06 ps after the tree, placement parasitics | run 09 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | -5.27 ps after the tree, placement parasitics | run 09 |
-| port registers about the mean clock arrival | within 30 ps at every corner | pass at SS, TT and FF after the tree | run 09, `scripts/clock_report.tcl` |
-| `clk` register skew | | 80.2 ps at SS after the tree | run 09 |
+| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | -108.1 ps (`func`), 2,825 endpoints in the decode lookahead; +68.4 ps at TT, +92.9 ps at FF | run 10, sign-off slack check |
+| hold, 8 ps uncertainty | slack >= 0 | -17.3 ps at SS, -12.7 ps at TT, -13.9 ps at FF, both modes, on scan-in pins | run 10, sign-off slack check |
+| slew at SS | Liberty's 320 ps | 23 pins up to 368 ps | run 10, sign-off electrical check |
+| port registers about the mean clock arrival | within 30 ps at every corner | one `pass_in` register at -31.7 ps at SS; all others within 30 ps at SS, TT and FF | run 10, `scripts/clock_report.tcl` |
+| `clk` register skew | | 71.4 ps at SS, 50.1 ps at FF | run 10, `scripts/clock_report.tcl` |
 | write rate | at most 8 cycles a line | 8.000 | bench run `test=workload` |
 | read rate | at most 8 cycles a line | 8.000 | bench run `test=workload` |
 | read latency, input to output register | at most 23 cycles | 20 | bench run `test=workload` |
-| coverage | 90% of lines and branches | 97.8% of lines, 96.7% of branches | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
-| size | about 50,000 placed cells, at most 1.5 x 100,000 synthesized | 66,864 synthesized | run 09, sign-off size check |
-| outline | about 1.3:1 at 46% starting utilization | 200.7 x 157.7 um core (1.27:1), 46% | run 09 |
-| signal routing | M1 to M7, M8 and M9 for power | global route on M2 to M7 without overflow | run 09 |
-| static IR drop | within 3% per rail | not yet measured | |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; size, structure, equivalence, RTL and crossings pass on the tree database; the whole run is not yet made | CI, run 09 |
+| coverage | 90% of lines and branches | 97.8% of lines, 96.7% of branches | sign-off coverage check |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | sign-off mutants check |
+| size | about 50,000 placed cells, at most 1.5 x 100,000 synthesized | 66,864 synthesized, 78,090 placed | run 10, sign-off size check, `scripts/check_floorplan.py` |
+| outline | about 1.3:1 at 46% starting utilization | 200.7 x 157.7 um core (1.27:1), 46% at the floorplan, 50.3% after routing | run 10 |
+| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, no router violation, no open or short; DRC and LVS pass | run 10, sign-off routing, drc and lvs checks |
+| static IR drop | within 3% per rail | 5.38% on VDD, 5.91% on VSS, fed at the bumps | run 10, sign-off ir check |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (among them routing, DRC, LVS, gate-level simulation, equivalence and power); slack, electrical and ir fail; clocks, sdc, constrained and exceptions ended when the timing audit ran past its time-out | run 10, `signoff/pending` |
 
 SRAM timing and power rest on the typical-only fakeram views and are estimates.
 
@@ -67,14 +70,21 @@ copies none of its files.
 
 ## Open items
 
-- Detailed routing of run 09 was stopped before it converged, so there is no GDS, no static IR drop and no
-  whole sign-off run in either mode yet (run record 09). The router left 1,309 violations after seven passes,
-  gathered at the west edge in front of the host write pins and at two places on the east edge. The next run lowers
-  the cell density there, or spreads those pins, rather than derating global routing less.
-- Run 09 timed `scan_en` against each clock's own input delay, with false paths between the clocks, which the
-  sign-off crossing-bound check rejects. The constraints now time `scan_en` on `clk` alone, with a short branch of
-  its tree to the 58 `reg_clk` scan flops and gates, and pass `signoff run --early`; they change the synthesis
-  inputs, so the next run starts from synthesis.
+- Setup at the slow corner misses by 108.1 ps on 2,825 endpoints, all in the decode lookahead, in run 10. After the
+  tree the flow's placement parasitics read -11.4 ps; the routed nets of the decode regions are slower than those
+  estimates (a BUFx2 that drives 15 loads takes 212 ps). The committed ECO stage read the parasitics wrongly and
+  swapped nothing; it now reads them once per corner, but threshold-voltage swaps alone cannot recover this. A sizing
+  and buffering ECO with incremental routing (`flow/eco_routed.tcl`, outside the flow) reached -52.2 ps on a copy of
+  the database before stopping with RSZ-0074. The next run needs the placement stage to see routed-like delays in
+  the decode regions.
+- Hold misses by up to 17.3 ps on scan-in pins in both modes. The worst is a chain step from a register clocked
+  straight from the tree (359 ps at SS) to one behind a clock-gate copy (443 ps); the flow repairs hold with no
+  margin, on placement parasitics.
+- The static drop is 5.38% on VDD and 5.91% on VSS with one feed point for each bump, against 3%.
+- 23 pins exceed the 320 ps slew limit at the slow corner, by up to 48 ps.
+- One `pass_in` register sits 31.7 ps before the mean clock arrival at the slow corner (`scripts/clock_report.tcl`).
+- `scripts/check_floorplan.py` fails on the final database: 50.3% of the core is used, over its window of 44 to 50%,
+  which was written for the placed database.
 - The design has about 67,000 synthesized cells against the estimate of 50,000, already at the smallest planned
   `LOOKAHEAD` of 16.
 - CI took 21.7 minutes from a clean clone in rehearsal, against an aim of 20.
