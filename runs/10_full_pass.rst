@@ -131,7 +131,7 @@ Timing ECO stage
 setup slack as +61.4 ps and made no swap, so ``6_final`` is the routed database as the final stage left it. The
 same parasitics, written and read once for each corner, give -108.1 ps at the slow corner, as sign-off does: left as
 extracted in a session of two corners, they did not reach the slow corner's setup analysis. ``flow/eco_timing.tcl``
-now writes and reads them for each corner; that version has not run on this database to its end.
+now writes and reads them for each corner; that version was run after the sign-off run (below).
 
 A timing ECO with cell sizing and buffering and incremental routing (``flow/eco_routed.tcl``, not part of the flow)
 was tried on a copy of this database. Its setup repair took the worst slack from -108.1 to -52.2 ps and the total
@@ -216,4 +216,29 @@ four threads. It made 153 threshold-voltage swaps (42 scan flops, 54 buffers and
    before  worst slack max -108.1   worst slack min -17.3   tns max -63475.5
    after   worst slack max  -31.1   worst slack min -17.3   tns max  -8215.1
 
-ECO_SIGNOFF_RESULT
+Sign-off's slack and electrical checks on that database (the project's configuration with its files pointed at the
+copy, ``--only slack,electrical``):
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.018218 ns, u_decoder.g_way[1].u_loop.first_end_low[3] to
+                      u_decoder.g_way[1].u_window.u_stage.data_out[2]/D; 18 of 45832 endpoints miss, by 0.09695 ns in all
+                      hold unchanged (FF: 230 endpoints, -0.013861 ns)
+   FAIL  electrical   slew/func/SS and slew/shift/SS unchanged: 23 pins over, worst 0.368 ns
+
+So the swaps take setup at SS from -108.1 to -18.2 ps and from 1,858 to 18 failing endpoints, and leave hold and
+slew as they were. They move 42 scan flops to SLVT, which the plan has in RVT; the SLVT share stays under 25%
+(19.1% before the swaps, 19.3% after). This database was not taken through the other checks, and
+``make signoff`` from a clean build has not yet run with the fixed ECO stage.
+
+Next run
+--------
+
+* Setup at SS: run the fixed ECO stage in the flow; reach it with margin by giving the placement and tree repairs
+  delays nearer the routed ones in the decode regions (the worst nets there are placement buffers left at BUFx2).
+* Hold: repair with a margin after the tree, and mend the scan-in steps between the directly clocked registers and
+  those behind clock-gate copies.
+* Slew: repair the 23 pins at SS, with the slew margin of the flow's repair raised.
+* IR drop: feed each bump over the strap length under its pad, or add M8 and M9 straps; the first needs a bump size,
+  which the plan does not give, and the second changes the grid.
+* ``pass_in`` register 31.7 ps early at SS after routing: the port-clock step balances on placement parasitics.

@@ -28,7 +28,7 @@ and the static drop miss; four timing checks did not finish; the rest passes. Ev
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | -108.1 ps (`func`), 2,825 endpoints in the decode lookahead; +68.4 ps at TT, +92.9 ps at FF | run 10, sign-off slack check |
+| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | -108.1 ps (`func`), 1,858 endpoints in the decode lookahead; +68.4 ps at TT, +92.9 ps at FF. After the fixed ECO stage's 153 threshold-voltage swaps, on a copy: -18.2 ps, 18 endpoints | run 10, sign-off slack check |
 | hold, 8 ps uncertainty | slack >= 0 | -17.3 ps at SS, -12.7 ps at TT, -13.9 ps at FF, both modes, on scan-in pins | run 10, sign-off slack check |
 | slew at SS | Liberty's 320 ps | 23 pins up to 368 ps | run 10, sign-off electrical check |
 | port registers about the mean clock arrival | within 30 ps at every corner | one `pass_in` register at -31.7 ps at SS; all others within 30 ps at SS, TT and FF | run 10, `scripts/clock_report.tcl` |
@@ -70,13 +70,13 @@ copies none of its files.
 
 ## Open items
 
-- Setup at the slow corner misses by 108.1 ps on 2,825 endpoints, all in the decode lookahead, in run 10. After the
+- Setup at the slow corner misses by 108.1 ps on 1,858 endpoints, all in the decode lookahead, in run 10. After the
   tree the flow's placement parasitics read -11.4 ps; the routed nets of the decode regions are slower than those
-  estimates (a BUFx2 that drives 15 loads takes 212 ps). The committed ECO stage read the parasitics wrongly and
-  swapped nothing; it now reads them once per corner, but threshold-voltage swaps alone cannot recover this. A sizing
-  and buffering ECO with incremental routing (`flow/eco_routed.tcl`, outside the flow) reached -52.2 ps on a copy of
-  the database before stopping with RSZ-0074. The next run needs the placement stage to see routed-like delays in
-  the decode regions.
+  estimates (a BUFx2 that drives 15 loads takes 212 ps). The ECO stage of that run read the parasitics wrongly and
+  swapped nothing. Fixed, and run on a copy of the routed database, it made 153 threshold-voltage swaps, and
+  sign-off's slack check then read -18.2 ps on 18 endpoints; `make signoff` has not yet run with it. A sizing and
+  buffering ECO with incremental routing (`flow/eco_routed.tcl`, outside the flow) stopped with RSZ-0074 before
+  routing.
 - Hold misses by up to 17.3 ps on scan-in pins in both modes. The worst is a chain step from a register clocked
   straight from the tree (359 ps at SS) to one behind a clock-gate copy (443 ps); the flow repairs hold with no
   margin, on placement parasitics.
