@@ -16,13 +16,13 @@ east edge at y = 60 to 80 and 140 to 160 um. Reading the placement explained eac
   crossed the macro and came down at the band's corner, at y = 100 to 120 um. ``flow/floorplan.py`` now places each
   stream's pins along its own band only, on the M4 tracks and the M6 tracks clear of the straps, taken in turn by
   height (1,061 pins on the west edge: 649 on M4, 412 on M6).
-* East edge and decode regions. The detailed placer places a region's members one by one within its reach (500 sites,
-  100 rows). When one member lies out of reach, it gives up on the whole group and packs every member against the
-  region's edges. Members joined after global placement (buffers) lay outside, so the memory bands were packed at
-  their top and bottom rows (the two east windows are the top rows of the two memory bands) and the decode regions
-  were emptied in the middle (about 10% used there, 90% at the rim). ``flow/join_regions.tcl`` now moves every
-  member inside its region before each legalization. On this placement, legalization then moved cells by 0.2 um on
-  average and added 1% to the wire length, against 18% without the move. The same script now joins chains of
+* East edge and decode regions. Some members of each region, buffers joined after global placement, lay outside it,
+  some beyond the detailed placer's reach (500 sites, 100 rows). Legalization then packed the whole group against the
+  region's edges: the memory bands at their top and bottom rows (the two east windows are the top rows of the two
+  memory bands) and the decode regions at their rims, emptied in the middle (about 10% used there, 90% at the rim).
+  ``flow/join_regions.tcl`` now moves every member inside its region before each legalization. Tried on the same
+  database before legalization, without cell padding, legalization moved cells by 0.2 um on average and added 1% to
+  the wire length with the move, against 1.8 um and 18% without it. The same script now joins chains of
   buffers and inverters, so that output-port buffers and the inverter ahead of each join the band where they stand.
 * Port bands are sized at 30% density rather than 50%, for the hold, scan-enable and clock buffers that join them.
 * Placement timing repair leaves ``scan_en`` out. Its buffers are removed and its tree is built before the clock
@@ -35,8 +35,8 @@ east edge at y = 60 to 80 and 140 to 160 um. Reading the placement explained eac
 Synthesis and placement
 -----------------------
 
-Synthesis took 2 min 54 s and gave 66,873 instances with the nine macros (cell area 13,397.8 um2 before scan). The chains hold
-14,578 scan flops in 16 chains. Placement repair ended at setup +0.74 ps and hold +5.58 ps with ideal clocks.
+Synthesis took 2 min 54 s and gave 66,864 cells and the nine macros (cell area 13,397.8 um2 before scan). The
+chains hold 14,578 scan flops in 16 chains. Placement repair ended at setup +0.74 ps and hold +5.58 ps with ideal clocks.
 
 Global routing of the placed database (no clock tree yet), at the platform's stock 25% derating, ended without
 overflow (M2 41%, M3 36%, M4 39%, M5 20%, M6 32%, M7 1% of capacity used); in run 07, after the tree, the same derating
@@ -129,8 +129,8 @@ Timing ECO stage
 
 ``make signoff`` ran the committed ECO stage (threshold-voltage swaps) on the routed database. It read the worst
 setup slack as +61.4 ps and made no swap, so ``6_final`` is the routed database as the final stage left it. The
-same parasitics, written and read once for each corner, give -108.1 ps at the slow corner, as sign-off does: left as
-extracted in a session of two corners, they did not reach the slow corner's setup analysis. ``flow/eco_timing.tcl``
+same parasitics, written and read once for each corner, give -108.1 ps at the slow corner, as sign-off does; left as
+extracted in a session of two corners, they gave the slow corner's setup a false figure. ``flow/eco_timing.tcl``
 now writes and reads them for each corner; that version was run after the sign-off run (below).
 
 A timing ECO with cell sizing and buffering and incremental routing (``flow/eco_routed.tcl``, not part of the flow)
