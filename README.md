@@ -68,6 +68,12 @@ copies none of its files.
 | `make place` | through detailed placement and timing repair |
 | `make signoff` | the whole flow to GDS with the timing ECO stage, then the four-state run, the scan shift through every chain, the clock report at three corners, the floorplan check (utilization, SLVT share, macros) and `signoff run` |
 
+`make signoff` rebuilds every result from the committed files. In run 10, on eight threads for the flow and twelve
+for sign-off, the flow from placement to GDS took 2 h 20 min (detailed routing 1 h 43 min, up to 30 GB) and the
+sign-off run 68 minutes, of which its timing audit of the `func` mode ran past its 60-minute time-out; with
+`patience = 3` a whole run may take over two hours. Each flow stage reruns only when the content of its inputs
+changes (`flow/flow.mk`).
+
 ## Open items
 
 - Setup at the slow corner misses by 108.1 ps on 1,858 endpoints, all in the decode lookahead, in run 10. After the
