@@ -93,4 +93,5 @@ changes (`flow/flow.mk`).
   which was written for the placed database.
 - The design has about 67,000 synthesized cells against the estimate of 50,000, already at the smallest planned
   `LOOKAHEAD` of 16.
-- CI took 21.7 minutes from a clean clone in rehearsal, against an aim of 20.
+- CI took 23.3 minutes from a clean clone in the last rehearsal (21.7 minutes alone on the machine before), against
+  an aim of 20.
