@@ -574,6 +574,39 @@ changed arbitration is held to the base revision by the ordered comparison.
      - 2,578
      - 0
 
+Surviving mutants
+-----------------
+
+Sign-off's mutant draws leave three mutants alive, and no port check can catch them, for the reasons below. The
+first two were simulated beside the unmutated RTL with every output of both clocks compared on every edge (12 base
+runs, and the 16 runs of the ECO bench), and no output differed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - revision
+     - why no output changes
+   * - bit 1 of ``u_decoder.install_wait_count``'s next value inverted (``mcl_decoder.sv`` of the ECO RTL, the
+       clear to ``5'd0``)
+     - ECO
+     - The mutant inverts bit 1 in every cycle, not only at reset. The counter then holds 2 after a clear and reads
+       k+2, k, k-2 or k after k waiting cycles, so it reaches 31 on the 32nd waiting cycle, as the unmutated one
+       does. Pairing both counters from reset with ``install_wait`` free reaches 32 state pairs, and
+       ``install_force`` is equal in all of them. ``make eco-bench`` catches the mutant only by its per-cycle check
+       of the count.
+   * - the case match of ``INSTALL_READ`` in ``mcl_rebuild.sv`` stuck at 1
+     - base and ECO
+     - ``enc_install_valid`` becomes ``!dictionary_pass`` in every state. The extra accesses are a write of zero to
+       entry 0, which is already zero, in the last INIT cycle while the readies are low, and reads at
+       ``install_index`` in PREFETCH and LOAD, while the encoder is frozen for the third pass. Nothing loads their
+       data: the code stage loads only on ``advance && read_valid``, ``hold_data`` is loaded from the lookup issued
+       before the freeze, and the rebuild reads ``read_half`` only in INSTALL_WRITE.
+   * - ``read_done`` stuck at 0 for ``kept_valid`` in the rebuild
+     - base
+     - Install writes of the base revision never wait, so ``kept_valid`` is never set. This one rests on reading the
+       RTL and was not simulated.
+
 Not checked
 -----------
 

@@ -174,74 +174,18 @@ foreach net [$block getNets] {
   }
 }
 
-# The router finds access points only for the pins of nets it has to route. When it later rips up a routed net
-# beside a new cell, it stops on a pin with none (DRT-1231, on a scan enable pin next to new cells in this
-# stage's first full run), so the nets of the cells beside a changed one in its row are routed again too. A reach
-# of 2 um in both directions took in half the block's cells.
-set bin_size 5000
-set reach 1000
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend bins "[expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]" $inst
-}
-set neighbours [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x_low [expr {[$box xMin] - $reach}]
-  set x_high [expr {[$box xMax] + $reach}]
-  set y_low [expr {[$box yMin] + 1}]
-  set y_high [expr {[$box yMax] - 1}]
-  for {set bin_x [expr {$x_low / $bin_size - 1}]} {$bin_x <= $x_high / $bin_size} {incr bin_x} {
-    for {set bin_y [expr {$y_low / $bin_size - 1}]} {$bin_y <= $y_high / $bin_size} {incr bin_y} {
-      if {![dict exists $bins "$bin_x $bin_y"]} {
-        continue
-      }
-      foreach other [dict get $bins "$bin_x $bin_y"] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= $x_low && [$other_box xMin] <= $x_high &&
-            [$other_box yMax] >= $y_low && [$other_box yMin] <= $y_high} {
-          dict set neighbours $other 1
-        }
-      }
-    }
-  }
-}
-foreach inst [dict keys $neighbours] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [[$iterm getNet] getName] 1
-    }
-  }
-}
-utl::info FLW 1118 "[dict size $neighbours] cells within [expr {$reach / 1000.0}] um of a changed cell in its row."
+# Every signal and clock net is routed again from its kept guide. Routed again only where they changed, the
+# nets beside new cells made the router stop on pins without an access point (DRT-1231: a scan-enable pin in
+# one trial, and a register's data pin in a later one that also took in the nets of the cells within 1 um
+# in the row of a changed cell), since it finds access points only for the pins of the nets it routes.
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-utl::info FLW 1114 "[dict size $touched] nets touched, $rerouted routed nets to route again."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+utl::info FLW 1114 "[dict size $touched] nets touched; the wires of all $rerouted routed nets removed, their guides kept."
 global_connect
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_repair_drc.rpt -output_maze $::env(RESULTS_DIR)/7_eco_maze.log \
-  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 1115 "Nets are left unrouted after the repair."
-}
-
-# fill
-filler_placement $::env(FILL_CELLS)
-global_connect
-utl::info FLW 1116 "Placement violations after fill: [check_placement -verbose]."
-orfs_write_db $::env(RESULTS_DIR)/7_eco_repair.odb
+orfs_write_db $::env(RESULTS_DIR)/7_eco_placed.odb

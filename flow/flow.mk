@@ -50,7 +50,7 @@ CTS_INPUTS = $(addprefix $(FLOW_DIR)/,route.mk pre_cts.tcl clone_clock_gates.tcl
 ROUTE_INPUTS = $(addprefix $(FLOW_DIR)/,route.mk pre_global_route.tcl post_global_route.tcl design_rules.tcl join_regions.tcl)
 FINAL_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/final_report.tcl
 SWAP_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/eco_apply.tcl
-ECO_INPUTS = $(FLOW_DIR)/route.mk $(addprefix $(FLOW_DIR)/,eco_clock.tcl eco_repair.tcl eco_final.tcl \
+ECO_INPUTS = $(FLOW_DIR)/route.mk $(addprefix $(FLOW_DIR)/,eco_clock.tcl eco_repair.tcl eco_route.tcl eco_final.tcl \
 	location_groups.tcl join_regions.tcl pre_global_route.tcl)
 POLISH_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco_polish.tcl $(FLOW_DIR)/final_report.tcl
 CTS_STAMP := $(STAMPS)/cts-$(call digest,$(CTS_INPUTS))-$(notdir $(PLACE_STAMP))
@@ -134,6 +134,7 @@ $(REPAIR_STAMP): | $(SWAP_STAMP)
 	rm -f $(STAMPS)/eco-* $(STAMPS)/polish-*
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=7_eco_clock CORNERS=typical
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=7_eco_repair
+	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_final.tcl RUN_LOG_NAME_STEM=7_eco_final
 	cp $(RESULTS)/6_final.odb $(RESULTS)/7_eco_repaired.odb
 	cp $(RESULTS)/6_final.spef $(RESULTS)/7_eco_repaired.spef
