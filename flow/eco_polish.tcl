@@ -1,13 +1,16 @@
-# Setup misses that routing leaves after the repair are mended by threshold-voltage swaps, which keep every pin and
-# wire. The routed values are read from the repair's extraction and none is extracted here before the write, since
-# extraction drops the router's patches from the database in memory.
+# Clock-pin slew and setup misses that routing leaves after the repair are mended by threshold-voltage swaps, which
+# keep every pin and wire. Swaps made in a session with an incremental global route open leave the nets of the
+# swapped cells without wires in the database that it writes (39 nets in run 12), so this session only chooses the
+# swaps, from the repair's extraction, and flow/eco_polish_apply.tcl applies them to a fresh copy of the repaired database.
+# The block's own constraints are read alone, without the flow's extra lookahead uncertainty that load_design
+# would bring with the flow's SDC.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/7_eco_repaired.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $::env(FLOW_SCRIPTS)/final_report.tcl
+source $::env(LAYER_PARASITICS_FILE)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_repaired.spef
 }
@@ -21,30 +24,62 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-set_dont_touch [all_registers -cells]
-repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_last_gasp -verbose
-set swaps 0
-foreach inst [$block getInsts] {
-  if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
-    incr swaps
-  }
+
+# clock drivers chosen at TT by flow/eco_clock_vt.tcl
+set in [open $::env(RESULTS_DIR)/7_eco_clock_swaps.txt]
+while {[gets $in line] >= 0} {
+  lassign $line cell master
+  replace_cell [get_cells $cell] $master
+  utl::info FLW 1121 "$cell swapped to $master."
 }
-utl::info FLW 1120 "$swaps threshold-voltage swaps after the repair."
+close $in
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+set_dont_touch [all_registers -cells]
+repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_last_gasp -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# The paths still failing run through SLVT gates already, so their launch flops go to SLVT, which shortens clock to
+# output. repair_timing leaves flops alone, since every scan flop is in DONT_USE_CELLS. A flop whose swap costs
+# hold anywhere below 1 ps is swapped back.
+unset_dont_touch [all_registers -cells]
+set launches {}
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+  lappend launches [get_cells -of_objects [get_property $path startpoint]]
+}
+foreach flop [lsort -unique $launches] {
+  set master [get_property $flop ref_name]
+  if {![regexp {^(SDFH.*)_R$} $master -> stem]} {
+    continue
+  }
+  set hold [sta::worst_slack_cmd min]
+  replace_cell $flop ${stem}_SL
+  if {[sta::worst_slack_cmd min] < min($hold, 1e-12)} {
+    replace_cell $flop $master
+    utl::info FLW 1130 "[get_full_name $flop] kept at $master, for hold."
+  } else {
+    utl::info FLW 1131 "[get_full_name $flop] swapped to ${stem}_SL."
+  }
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+set out [open $::env(RESULTS_DIR)/7_eco_polish_swaps.txt w]
+set swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    utl::error FLW 1122 "The polish added $name."
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $before $name]} {
+    puts $out "$name [dict get $before $name] $master"
+    incr swaps
+  }
+}
+close $out
+utl::info FLW 1120 "$swaps threshold-voltage swaps written to 7_eco_polish_swaps.txt."

@@ -52,7 +52,7 @@ FINAL_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/final_report.tcl
 SWAP_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/eco_apply.tcl
 ECO_INPUTS = $(FLOW_DIR)/route.mk $(addprefix $(FLOW_DIR)/,eco_clock.tcl eco_repair.tcl eco_route.tcl eco_final.tcl \
 	location_groups.tcl join_regions.tcl pre_global_route.tcl)
-POLISH_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco_polish.tcl $(FLOW_DIR)/final_report.tcl
+POLISH_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco_clock_vt.tcl $(FLOW_DIR)/eco_polish.tcl $(FLOW_DIR)/eco_polish_apply.tcl $(FLOW_DIR)/final_report.tcl
 CTS_STAMP := $(STAMPS)/cts-$(call digest,$(CTS_INPUTS))-$(notdir $(PLACE_STAMP))
 ROUTE_STAMP := $(STAMPS)/route-$(call digest,$(ROUTE_INPUTS))-$(notdir $(CTS_STAMP))
 FINAL_STAMP := $(STAMPS)/final-$(call digest,$(FINAL_INPUTS))-$(notdir $(ROUTE_STAMP))
@@ -140,10 +140,12 @@ $(REPAIR_STAMP): | $(SWAP_STAMP)
 	cp $(RESULTS)/6_final.spef $(RESULTS)/7_eco_repaired.spef
 	touch $@
 
-# threshold-voltage swaps for setup misses that the repair's routing left
+# threshold-voltage swaps for the clock-pin slew and setup misses that the repair's routing left
 $(ECO_STAMP): | $(REPAIR_STAMP)
 	rm -f $(STAMPS)/polish-*
+	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_clock_vt.tcl RUN_LOG_NAME_STEM=7_eco_clock_vt CORNERS=typical
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_polish.tcl RUN_LOG_NAME_STEM=7_eco_polish
+	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_polish_apply.tcl RUN_LOG_NAME_STEM=7_eco_polish_apply
 	$(LATE_ORFS) do-gds
 	touch $@
 
