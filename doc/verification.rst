@@ -329,6 +329,10 @@ Runs are named below as the sign-off bench check names them, from their plusargs
    * - R10
      - ``make eco-lockstep``, every run of the ECO bench
      - ``lockstep: ...`` for each difference, and ``eco lockstep: N passed, M failed``
+   * - R20
+     - ``make eco-gate-install``, the four ECO runs on the routed ECO netlist
+     - ``REBUILD_BUSY still set after ...`` or a failed comparison of a read with the model, and ``FIGURE
+       install_forced_cycles 512`` and ``ECO-GATE-INSTALL PASS`` on success
 
 The timing of R5 and R6 is judged by sign-off timing, not by the bench.
 
@@ -479,6 +483,51 @@ is the bench as the sign-off bench check and mutant draw see it.
    * - ``test=eco_install_resets``
      - the core reset cut the pass after 4 forced accesses, the pass through the register-domain reset had all 512
 
+The sign-off gate-level check runs only the design's twelve runs on the netlists. The four ECO runs are run on the
+routed ECO netlist by ``scripts/eco_gate_install.py``, which ``make eco-gate-install`` calls, and ``make
+signoff-eco`` beside the ECO scan shift. It builds the bench of ``make eco-tb`` in Verilator around ``6_final.v`` of
+the ECO layout. Cell models are written by Yosys from the TT Liberty files, and the clock gates and SRAMs take the
+models of ``sim/cells`` and ``sim/sram``. Every flop and memory starts from random values (seed 1), and the bench
+holds ``scan_en`` and ``scan_in`` at 0. A run fails on a bench error, a crash, a last line other than ``BENCH PASS``
+or a run past 600 s. ``test=eco_install_load`` must also print its four figures within the bounds above, and
+``test=eco_install_backpressure`` its rebuild length. The script also fails when a file is missing, when the build
+fails, and when the netlist lacks the five ``install_wait_count`` flops that only the ECO revision has.
+
+The bench top on the netlist is ``mcl_lane_tb``. The arbitration checks of ``mcl_lane_eco_tb`` cannot run there,
+because they probe nets such as ``install_perform``, ``install_force`` and ``dict_install_valid`` that synthesis
+merged into unnamed nets, and ``dict_install_hold``, whose flop the ECO removes. The netlist is therefore held to the
+checks that the bench patch makes at the ports: the 21-cycle read bound, the forced cycles that show as lines 9
+cycles apart, the rebuild bounds and the data of every read.
+
+The ECO layout has not yet been built on a final base database. On the one built on run 11's routed database
+(81,283 instances), the build took 450 s on two cores and all four runs pass with the figures of the ECO RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result on the ECO netlist
+     - run time
+   * - ``test=eco_install_load``
+     - reads of at most 21 cycles, 512 forced cycles, rebuild of 18,340 cycles, encoder frozen for 521 cycles
+     - 3.4 s for 42 us
+   * - ``test=eco_install_idle``
+     - passes
+     - 6.8 s for 85 us
+   * - ``test=eco_install_backpressure``
+     - rebuild of 9,100 cycles
+     - 1.6 s for 31 us
+   * - ``test=eco_install_resets``
+     - passes
+     - 3.2 s for 62 us
+
+The check was seen to fail on two altered copies of that netlist. With the ECO's only AOI21 cell (``eco_cell_6``)
+changed to an OAI21, every run failed on wrong read data after its first rebuild, first at edge 21,377 of
+``test=eco_install_load``. With the clock pins of the five ``install_wait_count`` flops tied low, no install access
+was ever forced. ``test=eco_install_load`` then failed with ``REBUILD_BUSY`` still set after 36,384 cycles, and
+``test=eco_install_resets`` saw no forced cycle before either of its resets. ``test=eco_install_idle`` and
+``test=eco_install_backpressure`` still passed, since their installs find idle cycles.
+
 Lockstep with the frozen revision
 ---------------------------------
 
@@ -628,4 +677,5 @@ Not checked
 - In the ECO revision, at lighter read load, the cycle in which each install access is performed. The bench judges
   the read bound, the data and the rebuild length there, and only the arbitration checks of ``mcl_lane_eco_tb``
   follow each access.
-- The ECO netlist, which the sign-off gate-level runs judge.
+- On the ECO netlist, the arbitration checks of ``mcl_lane_eco_tb``, whose nets synthesis merged or removed. The
+  sign-off gate-level runs and the install runs of ``make eco-gate-install`` judge that netlist at its ports.

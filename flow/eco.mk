@@ -20,11 +20,12 @@ ECO_LATE_ORFS = $(subst DESIGN_CONFIG=$(FLOW_DIR)/config.mk,DESIGN_CONFIG=$(FLOW
 # The stamp is named by the content of the ECO's inputs and by the base's own stamp: the timing ECO's where it has
 # run on the routed database, else the final stage's.
 ECO_LAYOUT_INPUTS = $(RTL_FILES) $(PROJECT_DIR)/eco/rtl.patch $(FLOW_DIR)/config.mk $(FLOW_DIR)/route.mk \
-	$(addprefix $(FLOW_DIR)/,eco.mk eco_layout.tcl eco_cones.tcl eco_patch.tcl) $(wildcard $(PROJECT_DIR)/constraints/*)
+	$(addprefix $(FLOW_DIR)/,eco.mk eco_layout.tcl eco_cones.tcl eco_patch.tcl eco_layout_repair.tcl eco_layout_route.tcl) \
+	$(wildcard $(PROJECT_DIR)/constraints/*)
 ECO_BASE_STAMP = $(if $(wildcard $(ECO_STAMP)),$(ECO_STAMP),$(FINAL_STAMP))
 ECO_LAYOUT_STAMP := $(ECO_STAMPS)/eco_layout-$(call digest,$(ECO_LAYOUT_INPUTS))-$(notdir $(ECO_BASE_STAMP))
 
-.PHONY: eco-layout eco-layout-stage eco-synth eco-scan-shift eco-design signoff-eco
+.PHONY: eco-layout eco-layout-stage eco-patch eco-route eco-synth eco-scan-shift eco-gate-install eco-design signoff-eco
 
 eco-layout: $(ECO_LAYOUT_STAMP)
 
@@ -36,12 +37,22 @@ $(ECO_LAYOUT_STAMP): | $(FINAL_STAMP) eco-rtl
 
 # the ECO's own steps, without the base stages, on the database in ECO_BASE
 eco-layout-stage: eco-synth
+	$(MAKE) eco-patch
+	$(MAKE) eco-route
+
+# the patch, its placement and repair against the base's routed parasitics, up to 7_eco_patched.odb with guides
+eco-patch:
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/7_eco_base.odb
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/7_eco_base.sdc
+	cp $(ECO_BASE)/6_final.spef $(ECO_RESULTS)/7_eco_base.spef
 	$(ECO_LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout.tcl RUN_LOG_NAME_STEM=7_eco_layout \
 		ECO_BASE_NETLIST=$(ECO_BASE)/1_2_yosys.v ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v \
 		ECO_BASE_CHAINS=$(ECO_BASE_REPORTS)/scan_chains.txt
+
+# detailed routing of 7_eco_patched.odb, fill, and the final views
+eco-route:
+	$(ECO_LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout_route.tcl RUN_LOG_NAME_STEM=7_eco_route
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_LATE_ORFS) do-6_report
@@ -57,6 +68,11 @@ eco-scan-shift:
 	$(PYTHON) $(PROJECT_DIR)/scripts/scan_shift.py --db $(ECO_RESULTS)/6_final.odb \
 		--chains $(ECO_REPORTS)/scan_chains.txt --build $(ECO_BUILD)/scan
 
+# the install runs of eco/bench_runs on the routed ECO netlist, with the bench that make eco-tb wrote
+eco-gate-install:
+	$(PYTHON) $(PROJECT_DIR)/scripts/eco_gate_install.py --netlist $(ECO_RESULTS)/6_final.v \
+		--build $(ECO_BUILD)/gate_install
+
 # the ECO's design description for sign-off: design.json with the ECO RTL and the ECO bench of build/eco
 eco-design:
 	mkdir -p $(PROJECT_DIR)/build/eco
@@ -64,8 +80,8 @@ eco-design:
 		> $(PROJECT_DIR)/build/eco/design.json
 
 # The ECO layout starts from the base's final database once the timing ECO has run. A second make builds it, so
-# that its stamp is named after the timing ECO's. Sign-off runs beside the scan shift, and either failing fails the
-# target.
+# that its stamp is named after the timing ECO's. Sign-off runs beside the scan shift and the gate-level install
+# runs, and any of them failing fails the target.
 ECO_SIGNOFF_VARS = -D eco_build=$(patsubst $(PROJECT_DIR)/%,%,$(ECO_BUILD)) -D eco_base=$(patsubst $(PROJECT_DIR)/%,%,$(ECO_BASE))
 signoff-eco: eco eco-rtl eco-tb eco-design
 	$(MAKE) eco-layout
@@ -74,6 +90,7 @@ signoff-eco: eco eco-rtl eco-tb eco-design
 		--out build/signoff/mcl_lane_eco $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1 & signoff=$$!; \
 	status=0; \
 	$(MAKE) eco-scan-shift || status=1; \
+	$(MAKE) eco-gate-install || status=1; \
 	wait $$signoff || status=1; \
 	cat build/signoff_eco.log; \
 	exit $$status

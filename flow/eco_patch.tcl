@@ -1,6 +1,8 @@
 # Base cells are found in the routed database by their names in the base netlist, which the flow keeps. Every net
-# whose pins change is collected in eco_touched for routing.
+# whose pins change is collected in eco_touched for routing, and every input pin that changes in eco_changed_pins,
+# as a cell name and a pin name.
 set ::eco_touched [dict create]
+set ::eco_changed_pins [dict create]
 set ::eco_new_insts {}
 set ::eco_new_flops {}
 set ::eco_added 0
@@ -31,6 +33,9 @@ proc eco_touch {net} {
 
 proc eco_connect {iterm net} {
   eco_touch [$iterm getNet]
+  if {[$iterm isInputSignal]} {
+    dict set ::eco_changed_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] 1
+  }
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
@@ -348,10 +353,20 @@ proc eco_place {} {
   foreach inst $eco_new_insts {
     $inst setPlacementStatus PLACED
   }
+  eco_legalize $new
+  foreach inst $eco_new_insts {
+    foreach iterm [$inst getITerms] {
+      eco_touch [$iterm getNet]
+    }
+  }
+  utl::info FLW 1015 "Placement violations after the ECO [check_placement -verbose]."
+}
 
+# legalize the given cells around the others, which stay where they are
+proc eco_legalize {movable} {
   set locked {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $movable $inst] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -360,12 +375,6 @@ proc eco_place {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  foreach inst $eco_new_insts {
-    foreach iterm [$inst getITerms] {
-      eco_touch [$iterm getNet]
-    }
-  }
-  utl::info FLW 1015 "Placement violations after the ECO [check_placement -verbose]."
 }
 
 # data from an input port or to an output port, through buffers and inverters
@@ -616,6 +625,7 @@ proc eco_sweep {} {
       }
     }
     set nets [lsort -unique $nets]
+    set ::eco_new_insts [lsearch -all -inline -not -exact $::eco_new_insts $inst]
     dict set destroyed $inst 1
     odb::dbInst_destroy $inst
     incr eco_removed
