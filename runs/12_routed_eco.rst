@@ -104,13 +104,82 @@ against 4,132 in the second trial, and 1,228 after its second, then stopped in i
 The router rips up nets well beyond the changed cells' rows while it clears violations, so routing a neighbourhood
 again does not give every pin it may meet an access point.
 
+Fourth trial
+------------
+
+Every signal and clock net now loses its wires after the repair and is routed again from its guide, which the
+incremental global route kept for untouched nets and rebuilt for changed ones. The repair writes the database before
+detailed routing, and ``flow/eco_route.tcl`` routes it with the flow's own router settings. The repair's figures were
+those of the second trial (25 driver copies, 253 resizes, 80 pin swaps, 52 buffers for setup and slew, 485 hold
+buffers). Routing converged as run 11's had, with no pin left without an access point:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 34676.     (run 11: 34,656)
+   [INFO DRT-0199]   Number of violations = 6539.      (run 11: 6,084)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 15:21:47, elapsed time = 01:26:29, memory = 28608.50 (MB), peak = 32772.12 (MB)
+
+The extraction read -7.4 ps of setup at SS on three decode-loop endpoints, -2.1 ps of hold at FF on one lookahead
+scan-in pin and 13 clock pins over 60 ps at TT (up to 70.4 ps), all on three leaves that had taken the clock of a
+far clock-gate copy. The wire from ``clkbuf_leaf_204_clk`` to two such copies 32 um away adds 23 ps of slew, and the
+same copies clock the capture side of the hold miss 18 ps late.
+
+Polish
+------
+
+Three steps on the routed database keep every pin and wire. ``flow/eco_clock_vt.tcl`` reads the routed parasitics at
+TT and lists for SLVT the drivers of clock nets with a pin over 57 ps (four leaf buffers), and each port clock
+buffer whose input is over 90 ps together with its driver (``port_clock_split_0`` and ``clkbuf_4_13_0_clk_regs``,
+which took the ``host_rd`` port registers from 45 ps to 21 ps after the mean arrival at FF). ``flow/eco_polish.tcl``
+applies those swaps, swaps gates on the setup misses to faster threshold voltages (10 swaps), and where a failing
+path runs through SLVT gates already, takes its launch flop to SLVT if hold stays above 1 ps everywhere (one flop,
+``u_decoder.g_way[1].u_loop.offset_copy[0]``). It writes the swaps to a list, and ``flow/eco_polish_apply.tcl``
+applies them to a fresh copy of the repaired database with ``swapMaster`` and extracts.
+
+In its first form the polish made the swaps in the session that wrote the database, with an incremental global
+route open, as the resizer needs. The 39 nets of the swapped cells lost their wires in the database that it wrote
+and were missing from the extraction, which read -26.7 ps of setup and -13.8 ps of hold. The swaps are therefore
+chosen in one session and applied in another, and the written database has no signal net without wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 11
+     - routed repair
+     - after polish
+   * - setup at SS, worst (ps)
+     - -33.2
+     - -7.4
+     - +2.4
+   * - hold at FF, worst (ps)
+     - -8.0
+     - -2.1
+     - +1.9
+   * - slew over the limit at SS (pins)
+     - 3
+     - 0
+     - 0
+   * - clock pins over 60 ps at TT
+     - 121
+     - 13
+     - 0 (worst 59.9 ps)
+
+The figures come from the flow's extraction, timed in one session a corner with the block's own constraints, which
+gave the same misses as sign-off on run 11's database. The whole ECO took 2 h 10 min: 2 minutes for the splits,
+9 for the repair, 98 for detailed routing and fill, 4 for the extraction and 15 for the polish and GDS.
+
 Open
 ----
 
-* Run 12 has no routed database after the second and third trials, so none has been signed off. Each trial took
-  about 80 minutes, most of it in detailed routing. The next attempt either routes every net again from the kept
-  guides, or applies the splits and repairs to the global-routed database ahead of the full detailed route.
+* Sign-off of this database has not finished. A ``signoff run`` of it in both modes passed lock, size, placement,
+  structure, design, grid, crossings, equiv, lvs, coverage, parasitics, electrical (13 of 13), slack (36 of 36) and
+  corners before the machine that ran it was replaced; drc, gatesim, mutants, rtl, routing, antenna, power, ir,
+  clocks, sdc, constrained, exceptions and the others had not ended, and their result is not known. The database
+  has to be rebuilt (``make eco``) and signed off in one run.
 * ``flow/clone_clock_gates.tcl`` still halves a gate's registers by count alone. The splits here mend its copies on
   the routed database. Splitting by span there as well needs a new clock tree and routing, so it waits for the next
   full run.
 * The decode loops' registers still lack the flow's extra setup uncertainty that the lookahead's have.
+* The margins left are small: +2.4 ps of setup at SS and +1.9 ps of hold at FF on the flow's extraction.
