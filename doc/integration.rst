@@ -496,7 +496,7 @@ macros, power grid and clock tree.
      - ``build/flow/results/asap7/mcl_lane/base``
      - Decoding stalls while a rebuild installs a new generation into the dictionaries.
    * - ECO
-     - its own flow folder, listed in ``flow/handoff.mk`` once the database exists
+     - ``build/flow_eco/results/asap7/mcl_lane/eco``
      - The dictionary arbiters give decode lookups priority, and a 32-cycle starvation counter forces one install
        access. The interface specification, section ECO revision, gives the resulting timing.
 

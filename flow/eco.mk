@@ -20,7 +20,7 @@ ECO_LATE_ORFS = $(subst DESIGN_CONFIG=$(FLOW_DIR)/config.mk,DESIGN_CONFIG=$(FLOW
 # The stamp is named by the content of the ECO's inputs and by the base's own stamp: the timing ECO's where it has
 # run on the routed database, else the final stage's.
 ECO_LAYOUT_INPUTS = $(RTL_FILES) $(PROJECT_DIR)/eco/rtl.patch $(FLOW_DIR)/config.mk $(FLOW_DIR)/route.mk \
-	$(addprefix $(FLOW_DIR)/,eco.mk eco_layout.tcl eco_cones.tcl eco_patch.tcl eco_layout_repair.tcl eco_layout_route.tcl) \
+	$(addprefix $(FLOW_DIR)/,eco.mk eco_layout.tcl eco_cones.tcl eco_patch.tcl eco_layout_repair.tcl eco_layout_route.tcl eco_layout_polish.tcl) \
 	$(wildcard $(PROJECT_DIR)/constraints/*)
 ECO_BASE_STAMP = $(if $(wildcard $(ECO_STAMP)),$(ECO_STAMP),$(FINAL_STAMP))
 ECO_LAYOUT_STAMP := $(ECO_STAMPS)/eco_layout-$(call digest,$(ECO_LAYOUT_INPUTS))-$(notdir $(ECO_BASE_STAMP))
@@ -50,12 +50,20 @@ eco-patch:
 		ECO_BASE_NETLIST=$(ECO_BASE)/1_2_yosys.v ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v \
 		ECO_BASE_CHAINS=$(ECO_BASE_REPORTS)/scan_chains.txt
 
-# detailed routing of 7_eco_patched.odb, fill, and the final views
+# detailed routing of 7_eco_patched.odb, fill, the final views and threshold-voltage swaps on setup misses; where routing only the changed nets stops on a
+# pin without an access point (DRT-1231), every net is routed again from its guide
 eco-route:
-	$(ECO_LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout_route.tcl RUN_LOG_NAME_STEM=7_eco_route
+	$(ECO_LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout_route.tcl RUN_LOG_NAME_STEM=7_eco_route || { \
+		grep -q 'DRT-1231' $(ECO_BUILD)/logs/asap7/mcl_lane/eco/7_eco_route.log && \
+		$(ECO_LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout_route.tcl RUN_LOG_NAME_STEM=7_eco_route_all \
+			ECO_ROUTE_ALL=1; }
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_LATE_ORFS) do-6_report
+	$(ECO_LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout_polish.tcl RUN_LOG_NAME_STEM=7_eco_polish_choose \
+		ECO_POLISH_STEP=choose
+	$(ECO_LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout_polish.tcl RUN_LOG_NAME_STEM=7_eco_polish_apply \
+		ECO_POLISH_STEP=apply
 	$(ECO_LATE_ORFS) do-gds
 
 # the ECO RTL with the base's synthesis settings

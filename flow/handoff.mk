@@ -1,7 +1,7 @@
-# Each revision is listed as NAME:FOLDER, where FOLDER holds its 6_final database, once that database exists. Its
-# views are written to a staging folder, which takes the place of build/handoff/NAME once every view has been read
-# back.
-HANDOFF_REVISIONS ?= base:$(RESULTS)
+# Each revision is listed as NAME:FOLDER, where FOLDER holds its 6_final database. A revision whose database does not
+# exist stops the target. Its views are written to a staging folder, which takes the place of build/handoff/NAME once
+# every view has been read back. ECO_RESULTS is set in flow/eco.mk, which the Makefile reads after this file.
+HANDOFF_REVISIONS ?= base:$(RESULTS) eco:$(ECO_RESULTS)
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_WORK ?= $(PROJECT_DIR)/build/handoff_work
 
