@@ -95,6 +95,40 @@ whose drivers the polish had already taken to SLVT:
 
 Before the polish these pins were at 67 to 72 ps (run 12: up to 70.4 ps, and 59.9 ps after its polish).
 
+The cause is in ``flow/eco_clock.tcl``. A clock gate's copy takes its clock from the nearest leaf of its tree, but
+only the split nets were judged afterwards, never the leaf that took the copy. Run 13's four receiving leaves read
+41.7 to 53.0 ps on estimated wires and 58.7 to 71.7 ps routed before the polish (1.27 to 1.43 times as much), since
+leaf wires run on the lower layers while the estimate uses the trunk's M5 values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf
+     - copies taken
+     - estimated (ps)
+     - routed, before the polish (ps)
+   * - ``clknet_leaf_225_clk``
+     - 4
+     - 51.8
+     - 71.7
+   * - ``clknet_leaf_204_clk``
+     - 2
+     - 53.0
+     - 67.4
+   * - ``clknet_leaf_205_clk``
+     - 2
+     - 46.2
+     - 58.7
+   * - ``clknet_leaf_234_clk``
+     - 1
+     - 41.7
+     - 59.8
+
+The stage now judges every leaf that takes a copy, and its later parts, against 40 ps on estimated wires, which
+keeps the routed pins near 57 ps by the largest ratio seen. Run on run 13's swapped database, it splits the four
+leaves (28 driver copies against 24) and leaves the three other receiving leaves, at 35.4 to 37.6 ps, as they are.
+That change needs the repair and its routing again, and was not run on this database.
+
 Sign-off
 --------
 
