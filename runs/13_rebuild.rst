@@ -83,9 +83,9 @@ of 53.0% (82,083 cells, 24.4% SLVT, 14,578 flops).
 Clock pins at TT
 ----------------
 
-The flow's extraction, timed at TT alone, puts three clock pins over sign-off's 60 ps, all clock-gate copies of
-lookahead registers that the repair hung on the nearest leaf (``clkbuf_leaf_204_clk`` and ``clkbuf_leaf_225_clk``),
-whose drivers the polish had already taken to SLVT:
+The flow's extraction, timed at TT alone over every ``CLK`` pin, puts three clock-gate pins over 60 ps, all
+clock-gate copies of lookahead registers that the repair hung on the nearest leaf (``clkbuf_leaf_204_clk`` and
+``clkbuf_leaf_225_clk``), whose drivers the polish had already taken to SLVT:
 
 .. code-block:: text
 
@@ -93,12 +93,11 @@ whose drivers the polish had already taken to SLVT:
    u_decoder.g_way[1].u_lookahead.g_staged[1].u_group.u_gate.u_cell_clone2_eco14/CLK   60.4 ps
    u_decoder.g_way[1].u_lookahead.g_staged[4].u_group.u_gate.u_cell_clone2_eco16/CLK   60.3 ps
 
-Before the polish these pins were at 67 to 72 ps (run 12: up to 70.4 ps, and 59.9 ps after its polish).
-
-The cause is in ``flow/eco_clock.tcl``. A clock gate's copy takes its clock from the nearest leaf of its tree, but
-only the split nets were judged afterwards, never the leaf that took the copy. Run 13's four receiving leaves read
-41.7 to 53.0 ps on estimated wires and 58.7 to 71.7 ps routed before the polish (1.27 to 1.43 times as much), since
-leaf wires run on the lower layers while the estimate uses the trunk's M5 values:
+Sign-off's clocks check judges the 14,578 register clock pins and read 51.7 ps at most, so these clock-gate pins are
+not among its items. Their cause is in ``flow/eco_clock.tcl``: a clock gate's copy takes its clock from the nearest
+leaf of its tree, but only the split nets are judged afterwards, never the leaf that took the copy. Run 13's four
+receiving leaves read 41.7 to 53.0 ps on estimated wires and 58.7 to 71.7 ps routed before the polish (1.27 to 1.43
+times as much), since leaf wires run on the lower layers while the estimate uses the trunk's M5 values:
 
 .. list-table::
    :header-rows: 1
@@ -124,13 +123,90 @@ leaf wires run on the lower layers while the estimate uses the trunk's M5 values
      - 41.7
      - 59.8
 
-The stage now judges every leaf that takes a copy, and its later parts, against 40 ps on estimated wires, which
-keeps the routed pins near 57 ps by the largest ratio seen. Run on run 13's swapped database, it splits the four
-leaves (28 driver copies against 24) and leaves the three other receiving leaves, at 35.4 to 37.6 ps, as they are.
-That change needs the repair and its routing again, and was not run on this database.
+A version of the stage that judges each receiving leaf against 40 ps on estimated wires split those four leaves
+on run 13's swapped database (28 driver copies against 24). It was committed and then withdrawn once sign-off had
+passed, since it would need the repair and its routing again and the signed-off database would no longer follow
+from the committed flow. It stays a candidate for the next change to the timing ECO.
+
+ECO revision on this database
+-----------------------------
+
+``make eco-synth eco-patch`` ran the ECO layout's patch and repair on run 13's final database beside its sign-off.
+The patch added 99 cells and removed 97, and the repair added 31, removed 11, resized 36 and moved 18, so 130 cells
+are added and 18 moved against the 200 and 300 allowed. On the base's routed parasitics the changed logic reads
+-241.8 ps of setup before the repair and -20.5 ps after it (124 endpoints before), with +4.7 ps of hold. The three
+worst paths run from a dictionary arbiter's ``freeze`` register through the ECO's new enable logic into the rebuild's
+``g_next`` clock-gate enables, whose ICG has 117 ps of setup time and a clock 98 ps earlier than the launch
+register's; the last gates on them (two ``OR3x1`` of 80 ps each) are base cells that the repair holds.
+
+.. code-block:: text
+
+   u_decoder.g_dictionary[0].u_arbiter.freeze$_SDFF_PN0_/QN     562.2
+   eco_cell_6/Y (AOI21x1_ASAP7_75t_R)                            850.4
+   _109035_/Y (OR3x1_ASAP7_75t_R)                               1086.2
+   _109043_/Y (OR3x1_ASAP7_75t_R)                               1166.6
+   u_rebuild.g_next[5].u_next_gate.u_cell/ENA                   1195.0   required 1174.5, slack -20.5
+
+``make eco-route`` then routed only the changed nets, and stopped after 2 minutes on a pin that the ECO had not
+touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_encoder.read_symbol\[0\]\[15\]$_DFF_P_/SE does not have access point
+
+The target went on to route every net again from its guide, as it now does after DRT-1231, and that routing was
+stopped after 2 minutes, since on eight threads it would have run past the end of the session beside sign-off. The
+ECO's threshold-voltage swaps after routing (``flow/eco_layout_polish.tcl``), which may swap the base's gates on its
+paths, have therefore not run either.
 
 Sign-off
 --------
 
-The sign-off run had not ended when this part of the record was written. Of the checks that had, lock, size,
-structure, placement, design, grid, parasitics, electrical (13 of 13), slack (36 of 36), corners and coverage pass.
+``signoff run signoff/mcl_lane.toml -j 6 --record`` took 77 minutes and ended in SIGNOFF PASS, with 28 checks
+passed and frozen, antenna, rebuilt, levels, faults and record not applicable. The timing audit of ``func`` at SS was
+again the longest part (about 77 minutes with ``patience = 3``).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 620 s
+   PASS  electrical   13 of 13 items passed, 616 s
+   PASS  ir           2 of 2 items passed, 2292 s
+   PASS  drc          3 of 3 items passed, 3889 s
+   PASS  gatesim      24 of 24 items passed, 4208 s
+   PASS  clocks       16 of 16 items passed, 4627 s
+   PASS  sdc          23 of 23 items passed, 4634 s
+   SIGNOFF PASS mcl_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 13
+     - run 11
+   * - setup slack, worst of modes and corners (ps)
+     - +2.61
+     - -33.2
+   * - hold slack, worst of modes and corners (ps)
+     - +5.42
+     - -8.0
+   * - clock-pin slew at TT, registers (ps)
+     - 51.7
+     - 92.8
+   * - static drop, VDD and VSS
+     - 1.76% and 1.91%
+     - 1.76% and 1.91%
+   * - power (mW)
+     - 70.0
+     - 69.8
+   * - cell area (um2)
+     - 12,094.1
+     - 11,996.4
+   * - wire length (um)
+     - 777,421
+     - 775,171
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The setup and hold figures equal the flow's own extraction after the polish (+2.6 and +5.4 ps). ``runs/signoff.csv``
+holds the recorded figures.

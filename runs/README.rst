@@ -3,7 +3,8 @@ Runs
 
 Each run is recorded here with the stage that it reached. Timing is setup at the slow corner and hold at the fast
 corner of the ``func`` constraints, from the placement parasitics of the flow up to run 09, and from sign-off's
-extraction of the routed layout from run 10 on.
+extraction of the routed layout from run 10 on, except run 12, whose sign-off did not finish and whose figures are
+the flow's extraction timed with the block's constraints.
 SRAM figures rest on the typical-only fakeram views and are estimates. Area is the standard-cell area with taps, and
 cells count placed standard cells without taps and endcaps. The DRC column counts the detailed router's
 violations; run 10 is the first routed to the end. The overflow is that of global placement up to run 06 and
@@ -129,4 +130,21 @@ that of global routing from run 07 on.
      - 0
      - 12,110
      - 81,271
-
+   * - `12 <12_routed_eco.rst>`_
+     - GDS after the routed repair and polish (run 11's routing); sign-off stopped with the machine
+     - +2.4
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 
+     - 
+   * - `13 <13_rebuild.rst>`_
+     - GDS from an empty ``build/``, SIGNOFF PASS
+     - +2.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 12,094
+     - 82,083

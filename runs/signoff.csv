@@ -5,16 +5,16 @@ mcl_lane,bench_read_latency_cycles,20
 mcl_lane,bench_rebuild_cycles,1950
 mcl_lane,bench_rebuild_read_latency_cycles,534
 mcl_lane,bench_write_cycles_per_line,8
-mcl_lane,cell_area_um2,11996.4
+mcl_lane,cell_area_um2,12094.1
 mcl_lane,core_area_um2,31640.7
 mcl_lane,die_area_um2,33207.4
 mcl_lane,excepted_endpoints,188
 mcl_lane,exceptions,7
-mcl_lane,hold_slack_ns,-0.007958
+mcl_lane,hold_slack_ns,0.005422
 mcl_lane,max_delays_ns,1
 mcl_lane,period_ns,1
-mcl_lane,power_mw,69.773
-mcl_lane,setup_slack_ns,-0.033208
+mcl_lane,power_mw,70.001
+mcl_lane,setup_slack_ns,0.00261
 mcl_lane,synth_cells,66864
-mcl_lane,timed_endpoints,80386
-mcl_lane,wire_length_um,775171
+mcl_lane,timed_endpoints,80425
+mcl_lane,wire_length_um,777421
