@@ -37,21 +37,23 @@ lockstep:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES)
 
-# every stage to GDS, then the sign-off command beside the project's own checks and the ECO revision's layout and
-# sign-off; each runs even when another fails
+# every stage to GDS and the ECO revision's layout, then the sign-off command beside the project's own checks and the
+# ECO revision's sign-off; each runs even when another fails. The ECO layout runs before the sign-off runs start, since
+# its detailed routing (about 33 GB) beside the base's sign-off run outgrew the machine's 48 GB.
 signoff: eco
 	mkdir -p build
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 & signoff=$$!; \
-	$(MAKE) signoff-eco > build/signoff_eco_revision.log 2>&1 & revision=$$!; \
 	status=0; \
+	$(MAKE) eco-layout > build/eco_layout.log 2>&1 || { status=1; echo "make eco-layout failed (build/eco_layout.log)"; }; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 & signoff=$$!; \
+	revision=; \
+	if [ $$status = 0 ]; then $(MAKE) signoff-eco > build/signoff_eco_revision.log 2>&1 & revision=$$!; fi; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) check-floorplan PLACED_DB=$(RESULTS)/6_final.odb FLOORPLAN_STAGE=final || status=1; \
 	wait $$signoff || status=1; \
 	cat build/signoff.log; \
-	wait $$revision || status=1; \
-	cat build/signoff_eco_revision.log; \
+	if [ -n "$$revision" ]; then wait $$revision || status=1; cat build/signoff_eco_revision.log; fi; \
 	exit $$status
 
 -include flow/flow.mk
