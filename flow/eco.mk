@@ -23,9 +23,16 @@ ECO_LAYOUT_INPUTS = $(RTL_FILES) $(PROJECT_DIR)/eco/rtl.patch $(FLOW_DIR)/config
 	$(addprefix $(FLOW_DIR)/,eco.mk eco_layout.tcl eco_cones.tcl eco_patch.tcl eco_layout_repair.tcl eco_layout_route.tcl eco_layout_polish.tcl) \
 	$(wildcard $(PROJECT_DIR)/constraints/*)
 ECO_BASE_STAMP = $(if $(wildcard $(ECO_STAMP)),$(ECO_STAMP),$(FINAL_STAMP))
-ECO_LAYOUT_STAMP := $(ECO_STAMPS)/eco_layout-$(call digest,$(ECO_LAYOUT_INPUTS))-$(notdir $(ECO_BASE_STAMP))
+# The base's stamp enters by a digest of its name, since the name itself took the stamp's past the file system's
+# 255 bytes.
+name_digest = $(shell echo '$(notdir $(1))' | sha256sum | cut -c1-16)
+ECO_LAYOUT_STAMP := $(ECO_STAMPS)/eco_layout-$(call digest,$(ECO_LAYOUT_INPUTS))-$(call name_digest,$(ECO_BASE_STAMP))
+# the launch flop swaps after the ECO layout, a stage of their own on its final database
+ECO_FLOPS_INPUTS = $(FLOW_DIR)/eco_layout_flops.tcl $(wildcard $(PROJECT_DIR)/constraints/*)
+ECO_FLOPS_STAMP := $(ECO_STAMPS)/eco_flops-$(call digest,$(ECO_FLOPS_INPUTS))-$(call name_digest,$(ECO_LAYOUT_STAMP))
 
-.PHONY: eco-layout eco-layout-stage eco-patch eco-route eco-synth eco-scan-shift eco-gate-install eco-design signoff-eco
+.PHONY: eco-layout eco-layout-stage eco-patch eco-route eco-synth eco-scan-shift eco-gate-install eco-design signoff-eco \
+	eco-flops
 
 eco-layout: $(ECO_LAYOUT_STAMP)
 
@@ -33,6 +40,18 @@ $(ECO_LAYOUT_STAMP): | $(FINAL_STAMP) eco-rtl
 	mkdir -p $(ECO_STAMPS)
 	rm -f $(ECO_STAMPS)/eco_layout-*
 	$(MAKE) eco-layout-stage
+	touch $@
+
+# SLVT launch flops on the setup misses that the layout's gate swaps leave, then the GDS again
+eco-flops: $(ECO_FLOPS_STAMP)
+
+$(ECO_FLOPS_STAMP): $(ECO_LAYOUT_STAMP)
+	rm -f $(ECO_STAMPS)/eco_flops-*
+	$(ECO_LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout_flops.tcl RUN_LOG_NAME_STEM=7_eco_flops_choose \
+		ECO_FLOPS_STEP=choose
+	$(ECO_LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout_flops.tcl RUN_LOG_NAME_STEM=7_eco_flops_apply \
+		ECO_FLOPS_STEP=apply
+	$(ECO_LATE_ORFS) do-gds
 	touch $@
 
 # the ECO's own steps, without the base stages, on the database in ECO_BASE
@@ -92,7 +111,7 @@ eco-design:
 # runs, and any of them failing fails the target.
 ECO_SIGNOFF_VARS = -D eco_build=$(patsubst $(PROJECT_DIR)/%,%,$(ECO_BUILD)) -D eco_base=$(patsubst $(PROJECT_DIR)/%,%,$(ECO_BASE))
 signoff-eco: eco eco-rtl eco-tb eco-design
-	$(MAKE) eco-layout
+	$(MAKE) eco-flops
 	cd $(PROJECT_DIR); \
 	signoff run signoff/mcl_lane_eco.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_VARS) \
 		--out build/signoff/mcl_lane_eco $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1 & signoff=$$!; \

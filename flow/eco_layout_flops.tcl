@@ -1,0 +1,109 @@
+# Setup misses that the ECO layout's gate swaps leave (flow/eco_layout_polish.tcl) run from RVT launch flops into
+# paths that are SLVT already: on run 14 the decode loop's offset_copy registers at -0.8 ps, after every net was
+# routed again from its guide. Their launch flops go to SLVT, as the base revision's polish does (flow/eco_polish.tcl),
+# which shortens clock to output and keeps every pin, wire and clock-tree cell. A swap that takes the worst hold below
+# its figure before the swap, or below 1 ps, is undone. ECO_FLOPS_STEP=choose reads the ECO's final database with the
+# block's own constraints and its extraction and writes the swaps to 7_eco_flop_swaps.txt; ECO_FLOPS_STEP=apply
+# applies them to a fresh copy of the database with swapMaster, writes the final views and extracts again, as
+# flow/eco_layout_polish.tcl does. The step runs on 6_final in place: on a database whose swaps are made it finds no
+# RVT launch flop on a failing path and writes no swap.
+source $::env(SCRIPTS_DIR)/load.tcl
+set step $::env(ECO_FLOPS_STEP)
+set swap_file $::env(RESULTS_DIR)/7_eco_flop_swaps.txt
+set margin 2e-12
+
+if {$step eq "choose"} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  source $::env(LAYER_PARASITICS_FILE)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+
+  # a swap passes through the global router's callbacks, which need an incremental route started
+  global_route -start_incremental
+  set launches {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
+    lappend launches [get_cells -of_objects [get_property $path startpoint]]
+  }
+  set out [open $swap_file w]
+  set swaps 0
+  foreach flop [lsort -unique $launches] {
+    set master [get_property $flop ref_name]
+    if {![regexp {^(SDFH.*)_R$} $master -> stem]} {
+      continue
+    }
+    set hold [sta::worst_slack_cmd min]
+    set setup [sta::worst_slack_cmd max]
+    replace_cell $flop ${stem}_SL
+    if {[sta::worst_slack_cmd min] < min($hold, 1e-12)} {
+      replace_cell $flop $master
+      utl::info FLW 1150 "[get_full_name $flop] kept at $master, for hold."
+    } else {
+      puts $out "[get_full_name $flop] $master ${stem}_SL"
+      incr swaps
+      utl::info FLW 1151 "[get_full_name $flop] swapped to ${stem}_SL: setup [format %.1f [expr {$setup * 1e12}]] to\
+        [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {$hold * 1e12}]] to\
+        [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
+    }
+  }
+  close $out
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  utl::info FLW 1152 "$swaps launch flop swaps written to 7_eco_flop_swaps.txt."
+} elseif {$step eq "apply"} {
+  load_design 6_final.odb 6_final.sdc
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set in [open $swap_file]
+  set swaps 0
+  while {[gets $in line] >= 0} {
+    # split on spaces, not read as a Tcl list, which would drop the backslashes of escaped instance names
+    set fields [split [string trim $line] " "]
+    if {[llength $fields] != 3} {
+      utl::error FLW 1153 "Unreadable swap line: $line"
+    }
+    lassign $fields name old new
+    set inst [$block findInst $name]
+    set master [$db findMaster $new]
+    if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      utl::error FLW 1154 "Swap $line does not fit the routed database."
+    }
+    if {![$inst swapMaster $master]} {
+      utl::error FLW 1155 "swapMaster failed on $name."
+    }
+    incr swaps
+  }
+  close $in
+  utl::info FLW 1156 "$swaps launch flop swaps applied."
+  global_connect
+
+  orfs_write_db $::env(RESULTS_DIR)/6_final.odb
+  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+  deleteRoutingObstructions
+  write_def $::env(RESULTS_DIR)/6_final.def
+  write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+
+  # the block's own constraints, as the choose step reads them
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_final.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+} else {
+  utl::error FLW 1157 "ECO_FLOPS_STEP is '$step'; it must be choose or apply."
+}
