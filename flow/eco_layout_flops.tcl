@@ -28,12 +28,15 @@ if {$step eq "choose"} {
 
   # a swap passes through the global router's callbacks, which need an incremental route started
   global_route -start_incremental
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
   set launches {}
   foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
     lappend launches [get_cells -of_objects [get_property $path startpoint]]
   }
-  set out [open $swap_file w]
-  set swaps 0
   foreach flop [lsort -unique $launches] {
     set master [get_property $flop ref_name]
     if {![regexp {^(SDFH.*)_R$} $master -> stem]} {
@@ -46,17 +49,27 @@ if {$step eq "choose"} {
       replace_cell $flop $master
       utl::info FLW 1150 "[get_full_name $flop] kept at $master, for hold."
     } else {
-      puts $out "[get_full_name $flop] $master ${stem}_SL"
-      incr swaps
       utl::info FLW 1151 "[get_full_name $flop] swapped to ${stem}_SL: setup [format %.1f [expr {$setup * 1e12}]] to\
         [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {$hold * 1e12}]] to\
         [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
     }
   }
-  close $out
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
+
+  # the swaps by the database's own instance names, which keep the escapes that the timer's names drop
+  set out [open $swap_file w]
+  set swaps 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $before $name]} {
+      puts $out "$name [dict get $before $name] $master"
+      incr swaps
+    }
+  }
+  close $out
   utl::info FLW 1152 "$swaps launch flop swaps written to 7_eco_flop_swaps.txt."
 } elseif {$step eq "apply"} {
   load_design 6_final.odb 6_final.sdc
