@@ -168,8 +168,8 @@ was written.
        driver, and never on a gated leaf or a leaf of macros or port registers.
      - The ECO layout stage's check of the leaf's driver. Sign-off equivalence and hold of the ECO revision. The
        four install runs of the ECO bench on the routed ECO netlist (``make eco-gate-install``), which force 512
-       install accesses with reads of at most 21 cycles on the ECO layout of run 11's database, and fail with the
-       counter's flops unclocked.
+       install accesses with reads of at most 21 cycles on the ECO layouts of run 11's and run 13's databases (run
+       14), and fail with the counter's flops unclocked.
    * - R21
      - Eleven of the twelve bench runs rebuild, so lockstep "on runs without an install" compares nothing, and the
        bench's 5,000-cycle rebuild bound fails the ECO's fourth pass of about 16,900 cycles under full read load.

@@ -2,9 +2,10 @@ mcl_lane integration
 ====================
 
 ``mcl_lane`` is a flat hard block of 204.984 by 162.000 um in ASAP7 with nine SRAM macros, timed at 1.0 GHz on its
-core clock. The chip carries eight instances, two for each DDR5 channel. The figures below come from run 10, a
-routed database of the frozen RTL that is not signed off, and are replaced by those of the final run once its views
-are written. Each figure names the run or check that gave it.
+core clock. The chip carries eight instances, two for each DDR5 channel. The base revision's figures below come
+from run 13, the routed database that signed off (run record 13), and its views; the ECO revision's from run 14, the
+ECO layout on run 13's database (run record 14). Both signed off in the release run of run record 14. Each figure
+names the run or check that gave it.
 
 Views
 -----
@@ -68,18 +69,21 @@ mode the registers behind the block's clock gates are untimed there. Sign-off ti
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` reads every view back before it moves the folder into place. On run 10 (``make handoff
-HANDOFF_REVISIONS=base:build/run10/results NUM_CORES=3``) the checks gave these results.
+``make handoff`` reads every view back before it moves the folder into place. On run 13 (``make handoff-revision
+HANDOFF_REVISION=base HANDOFF_DB=build/flow/results/asap7/mcl_lane/base``, the base half of ``make handoff``, 17
+minutes) the checks gave these results. ``python3 scripts/port_summary.py build/handoff/REVISION`` reads the three
+timing models and prints the clock tree paths and the port figures of the tables below; it stops with an error on a
+port that belongs to no interface or a model without the arcs that it reads.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - check
-     - result on run 10
+     - result on run 13
    * - GDS
      - one top cell ``mcl_lane`` with the abstract's outline
-     - 204.984 x 162.000 um, 163 cells, ``fakeram7_256x32`` and ``fakeram_256x64`` empty
+     - 204.984 x 162.000 um, 187 cells, ``fakeram7_256x32`` and ``fakeram_256x64`` empty
    * - LEF
      - read into OpenROAD, pins counted
      - 3,389 signal pins, supply pins ``VDD`` and ``VSS``
@@ -90,20 +94,21 @@ HANDOFF_REVISIONS=base:build/run10/results NUM_CORES=3``) the checks gave these 
    * - Liberty
      - the block linked on its abstract and models, ``clk`` to ``host_rd_valid`` with a propagated clock and no load
        outside the block
-     - 665.2 ps at SS, 460.8 ps at TT, 343.9 ps at FF
+     - 585.8 ps at SS, 423.2 ps at TT, 329.9 ps at FF
    * - ``mcl_lane.v``
      - linked on the cell views, with ``mcl_lane_func.sdc`` and the parasitics, without a warning
-     - worst slack at SS -108.1 ps setup and -17.3 ps hold, as sign-off's slack check gave on run 10
+     - 82,092 instances; worst slack at SS +2.6 ps setup and +19.1 ps hold (sign-off's slack check, over both modes
+       and three corners: +2.61 ps setup, +5.42 ps hold at FF)
    * - ``mcl_lane_physical.v``
      - linked on the cell views, with ``mcl_lane_shift.sdc`` and the parasitics, without a warning
-     - read, every driver with a load annotated
+     - 201,245 instances, read, every driver with a load annotated
 
 Pins
 ----
 
 The pins stand on the die edge, 0.192 um deep. Pins on M4 and M5 are 0.024 um wide and pins on M6 0.032 um. Positions
-are pin centres in the block's coordinates, with the origin at the lower left corner of the die, from the run 10
-database.
+are pin centres in the block's coordinates, with the origin at the lower left corner of the die, from run 13's
+abstract. The ECO revision keeps every pin (sign-off's frozen check, run 14).
 
 .. list-table::
    :header-rows: 1
@@ -192,11 +197,12 @@ The block's constraints add 30 ps of setup and 8 ps of hold uncertainty to both 
 clocks are the register handshake's synchronized levels and the data that they qualify, bounded by a 1.0 ns
 ``set_max_delay`` inside the block.
 
-The insertion delay from each clock pin to the block's sinks, rising edge, is given below for run 10. The clock tree
-paths are the models' minimum and maximum, from the pin with no driver and without derating. The mean register
-arrival is that of ``scripts/clock_report.tcl``, midway between early and late, with the ``BUFx2_ASAP7_75t_R``
-driving cell of the block's constraints on the clock port. That driving cell adds about 62 ps at SS to ``clk``, and
-the chip's own clock driver takes its place. The port budgets below count from the mean register arrival.
+The insertion delay from each clock pin to the block's sinks, rising edge, is given below for run 13. The clock tree
+paths are the base models' minimum and maximum (``scripts/port_summary.py``), from the pin with no driver and without
+derating. The mean register arrival is that of ``scripts/clock_report.tcl``, midway between early and late, with the
+``BUFx2_ASAP7_75t_R`` driving cell of the block's constraints on the clock port. That driving cell adds about 62 ps
+at SS to ``clk``, and the chip's own clock driver takes its place. The port budgets below count from the mean
+register arrival.
 
 .. list-table::
    :header-rows: 1
@@ -207,33 +213,35 @@ the chip's own clock driver takes its place. The port budgets below count from t
      - mean register arrival (ps)
    * - ``clk``
      - SS
-     - 294.6 to 408.2
-     - 396.9
+     - 293.1 to 378.3
+     - 390.7
    * - ``clk``
      - TT
-     - 214.2 to 309.9
-     - 276.9
+     - 212.3 to 289.5
+     - 272.6
    * - ``clk``
      - FF
-     - 166.2 to 252.9
-     - 208.8
+     - 165.4 to 237.1
+     - 205.7
    * - ``reg_clk``
      - SS
-     - 89.8 to 104.3
-     - 131.6
+     - 85.7 to 93.7
+     - 125.2
    * - ``reg_clk``
      - TT
-     - 64.5 to 74.3
-     - 90.4
+     - 60.9 to 67.3
+     - 86.1
    * - ``reg_clk``
      - FF
-     - 49.8 to 57.2
-     - 67.2
+     - 46.6 to 52.0
+     - 63.9
 
-At SS the latest ``clk`` sink is the clock pin of a ``fakeram7_256x32``, and the latest register is at 380.6 ps on the
-same basis as the clock tree paths. The register skew of ``clk`` was 71.4 ps at SS and 50.1 ps at FF (run 10,
-``scripts/clock_report.tcl``). The chip's tree must deliver ``clk`` to the block's pin early by about the block's
-insertion, or the hold requirements at the block's inputs below grow by the difference.
+With the driving cell, the ``clk`` registers' arrivals span 364.0 to 422.8 ps at SS, 253.6 to 297.9 ps at TT and
+190.2 to 233.6 ps at FF, a register skew of 58.8, 44.3 and 43.4 ps, and those of ``reg_clk`` span 3.5 ps or less
+(run 13, ``scripts/clock_report.tcl``). Every port's registers arrive within 30 ps of the mean at each corner, the
+furthest at -26.7 ps (``pass_in`` at SS) and +20.4 ps (``host_rd`` outputs at FF). The chip's tree must deliver
+``clk`` to the block's pin early by about the block's insertion, or the hold requirements at the block's inputs below
+grow by the difference.
 
 Port timing
 -----------
@@ -280,8 +288,8 @@ register arrival of the interface's clock. The minimum delay is 0 everywhere. In
 
 ``scan_out[15]`` is timed on ``clk`` in ``func`` because ``scan_en`` reaches it through the chain's output gate.
 
-The timing models give the requirement at each pin. The worst figures of each interface in run 10 follow, with the
-clock-to-output at the constraint loads. Setup and hold are counted from the clock edge at the block's clock pin, so a
+The timing models give the requirement at each pin. The worst figures of each interface in run 13's base models
+follow (``scripts/port_summary.py``), with the clock-to-output at the constraint loads. Setup and hold are counted from the clock edge at the block's clock pin, so a
 negative setup lets data arrive after the edge there.
 
 .. list-table::
@@ -293,67 +301,67 @@ negative setup lets data arrive after the edge there.
      - clock-to-output at SS, latest (ps)
      - clock-to-output at FF, earliest (ps)
    * - ``host_wr_valid``, ``host_wr_tag``, ``host_wr_data``
-     - 92.0
-     - 160.0
+     - 96.4
+     - 131.4
      -
      -
    * - ``host_wr_ready``
      -
      -
-     - 538.9
-     - 287.9
+     - 540.2
+     - 292.7
    * - ``host_rd_ready``
-     - 70.1
-     - 148.9
+     - 85.5
+     - 135.5
      -
      -
    * - ``host_rd_valid``, ``host_rd_tag``, ``host_rd_data``, ``host_rd_error``
      -
      -
-     - 690.3
-     - 266.5
+     - 580.6
+     - 252.5
    * - ``mem_rd_valid``, ``mem_rd_tag``, ``mem_rd_header``, ``mem_rd_data``
-     - 46.5
-     - 171.3
+     - 117.0
+     - 136.1
      -
      -
    * - ``mem_rd_ready``
      -
      -
-     - 644.0
-     - 330.4
+     - 546.3
+     - 284.9
    * - ``mem_wr_valid``, ``mem_wr_tag``, ``mem_wr_header``, ``mem_wr_data``
      -
      -
-     - 584.6
-     - 258.6
+     - 549.8
+     - 246.3
    * - ``mem_wr_ready``
-     - 72.3
-     - 141.9
+     - 127.7
+     - 126.6
      -
      -
    * - ``pass_in``
-     - -157.5
-     - 152.5
+     - -3.8
+     - 132.0
      -
      -
    * - ``pass_out``
      -
      -
-     - 552.5
-     - 255.1
-   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (``reg_clk``)
-     - -31.4
-     - 45.1
+     - 530.8
+     - 238.3
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata[1:0]`` (``reg_clk``)
+     - 81.3
+     - -5.3
      -
      -
    * - ``reg_ack``, ``reg_rdata`` (``reg_clk``)
      -
      -
-     - 288.5
-     - 129.8
+     - 261.3
+     - 116.2
 
-The models also carry setup arcs from ``rst_n`` and ``reg_rst_n`` to their clocks, which come from the bounded reset
+``reg_wdata[31:2]`` reach no register and have no arcs. The models also carry setup arcs from ``rst_n`` and ``reg_rst_n`` to their clocks, which come from the bounded reset
 paths inside the block. The chip times both resets as asynchronous inputs, as the block does.
 
 Resets
@@ -396,36 +404,37 @@ cycles later, unchanged. Bit ``i`` of both buses stands at the same x, so the ne
 block in a straight line. The pins are on M5 at a pitch of 0.096 um, in index order from x = 135.9 um, with gaps at
 the M5 straps. Inside the block the bus runs on M5 and M7 between a band of first-stage flops under the north edge and
 a band of second-stage flops above the south edge. The 1,152 flops have no reset and keep running through a core
-reset. Each end has a budget of 550 ps outside the block. In run 10 the ``pass_in`` hold requirement at FF was up to
-152.5 ps and the latest ``pass_out`` clock-to-output at SS 552.5 ps.
+reset. Each end has a budget of 550 ps outside the block. In run 13's models the ``pass_in`` hold requirement at FF
+is up to 132.0 ps and the latest ``pass_out`` clock-to-output at SS 530.8 ps.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, at the kit's voltage of each corner. Its grid has M1 and M2 rails,
-M5, M6 and M7 straps, and M8 and M9 straps that carry nothing but power. The M8 straps run east to west and the M9
-straps south to north, both 1.6 um wide, in ``VDD`` and ``VSS`` pairs 3.2 um apart from centre to centre, one pair
-every 40 um. The pairs are centred at x = 21.36 + 40k um (k = 0 to 4) and y = 21.36 + 40k um (k = 0 to 3).
+M5, M6 and M7 straps, and M8 and M9 straps that carry nothing but power (the plan, section Floorplan, gives each
+layer's width and pitch). The M8 straps run east to west and the M9 straps south to north, all 2.0 um wide, in
+``VDD`` and ``VSS`` pairs with a strap every 4 um, centre to centre, and a pair every 8 um (run 13's database).
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - M9 straps, the LEF pins (x, um)
-     - M8 straps (y, um)
+     - M9 straps, the LEF pins (centre x, um)
+     - M8 straps (centre y, um)
    * - ``VDD``
-     - 22.16 to 23.76, then every 40 um up to 182.16 to 183.76
-     - 22.16 to 23.76, then every 40 um up to 142.16 to 143.76
+     - 7.36 + 8k, k = 0 to 24 (7.36 to 199.36)
+     - 7.36 + 8k, k = 0 to 19 (7.36 to 159.36)
    * - ``VSS``
-     - 18.96 to 20.56, then every 40 um up to 178.96 to 180.56
-     - 18.96 to 20.56, then every 40 um up to 138.96 to 140.56
+     - 3.36 + 8k, k = 0 to 24 (3.36 to 195.36)
+     - 3.36 + 8k, k = 0 to 19 (3.36 to 155.36)
 
-The M9 straps run from y = 2.151 to 159.849 um and are the block's only supply pins. Power comes from the chip's bump
-array above the block, whose bumps alternate between ``VDD`` and ``VSS`` on a 40 um pitch. The block is placed so
-that a bump stands over each strap-pair crossing, with a ``VDD`` bump over the crossing at (21.36, 21.36) um and the
-rails alternating from there in both directions. Each bump connects to the M9 strap of its own rail in the pair under
-it. The bump pad size is the chip's to set. Sign-off of run 10 fed each bump at one point on that strap under the
-bump's centre.
+The M9 straps run from y = 2.151 to 160.36 um and are the block's only supply pins. Power comes from the chip's bump
+array above the block, whose bumps alternate between ``VDD`` and ``VSS`` on a 40 um pitch. Sign-off feeds each bump
+as a 20 um pad that connects to every M9 strap of its rail under it, at points 2 um apart along the middle 16 um of
+the pad (``scripts/bump_sources.py``), with a ``VDD`` bump centred at (21.36, 21.36) um and the rails alternating
+from there in both directions. At a pair pitch of 8 um each pad covers two straps of its rail wherever the block lands
+under the array; with the bumps shifted by half their pitch the drop was 1.3% and 1.4% on run 10's layout with this
+grid (the plan, section Floorplan).
 
 The static drop within the block is limited to 3% of each rail (specification, section Floorplan). The chip's own drop
 up to the bumps adds to it, so the chip's budget must leave the block its share.
@@ -434,25 +443,30 @@ up to the bumps adds to it, so the chip's budget must leave the block its share.
    :header-rows: 1
 
    * - figure
-     - value
+     - base, run 13
+     - ECO, run 14
      - source
    * - static drop on ``VDD``
-     - open
-     - final run, sign-off ir check
+     - 1.76%
+     - 1.76%
+     - sign-off ir check
    * - static drop on ``VSS``
-     - open
-     - final run, sign-off ir check
-   * - power at the sustained workload
-     - 65.75 mW
-     - run 10, sign-off power check, SRAM power estimated
+     - 1.91%
+     - 1.91%
+     - sign-off ir check
+   * - power at the sustained workload, TT
+     - 70.0 mW
+     - 70.0 mW
+     - sign-off power check, SRAM power estimated
 
 Scan
 ----
 
 Every flop is a scan flop (``SDFHx1`` and its larger sizes). The chains shift with ``scan_en`` at 1 and both clocks
 at 10 ns, and ``scan_out`` is held at 0 while ``scan_en`` is 0. The scan flops have only an inverted output, so each
-stage inverts, and a chain of odd length returns its pattern inverted. The lengths are from the stitching report of
-run 10, and the scan shift simulation of that run shifted a pattern through every chain.
+stage inverts, and a chain of odd length returns its pattern inverted. The lengths are from the stitching reports of
+run 13 and of the ECO layout, and the scan shift simulation (``make scan-shift``, ``make eco-scan-shift``) shifted a
+pattern through every chain of each revision's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +476,7 @@ run 10, and the scan shift simulation of that run shifted a pattern through ever
      - ports
      - length in flops
      - returns the pattern
-   * - 0 to 2, 4 to 10, 12 to 14
+   * - 0 to 2, 5 to 10, 12 to 14
      - ``clk``
      - ``scan_in[i]`` to ``scan_out[i]``
      - 968
@@ -472,19 +486,25 @@ run 10, and the scan shift simulation of that run shifted a pattern through ever
      - ``scan_in[i]`` to ``scan_out[i]``
      - 969
      - inverted
+   * - 4
+     - ``clk``
+     - ``scan_in[4]`` to ``scan_out[4]``
+     - 968 in the base revision, 972 in the ECO revision
+     - unchanged
    * - 15
      - ``reg_clk``
      - ``scan_in[15]`` to ``scan_out[15]``
      - 56
      - unchanged
 
-The final run's stitching report gives the lengths of the delivered views.
+The ECO revision's five new flops of the install starvation counter join chain 4, and the rebuild's dictionary hold
+flop, which nothing reads in that revision, leaves it; the other chains keep their flops and order.
 
 Revisions
 ---------
 
-Both revisions are delivered until the customer decides between them. They have the same ports, pins, outline,
-macros, power grid and clock tree.
+Both revisions are delivered until the customer decides between them. They have the same ports, pins, pin order,
+outline, macros, power grid and clock tree (sign-off's frozen check of the ECO revision against run 13's database).
 
 .. list-table::
    :header-rows: 1
@@ -493,23 +513,35 @@ macros, power grid and clock tree.
      - routed database
      - difference
    * - base
-     - ``build/flow/results/asap7/mcl_lane/base``
-     - Decoding stalls while a rebuild installs a new generation into the dictionaries.
+     - ``build/flow/results/asap7/mcl_lane/base``, run 13
+     - Decoding stalls for the whole fourth pass of a rebuild, while the new generation is installed into the
+       dictionaries: a read can take up to 534 cycles.
    * - ECO
-     - ``build/flow_eco/results/asap7/mcl_lane/eco``
-     - The dictionary arbiters give decode lookups priority, and a 32-cycle starvation counter forces one install
-       access. The interface specification, section ECO revision, gives the resulting timing.
+     - ``build/flow_eco/results/asap7/mcl_lane/eco``, run 14
+     - The dictionary arbiters give decode lookups priority, installs take the cycles in which all four dictionaries
+       are idle, and a 32-cycle starvation count forces one install access. A read takes at most 21 cycles, and the
+       fourth pass takes up to 16,898 cycles at full read load (interface specification, section ECO revision).
 
-The ECO revision's views are written by the same target from its own routed database.
+At the ports the two revisions differ only in timing during the fourth pass of a rebuild; the registers of the
+register map, their addresses and their bits are the same. Inside, the ECO revision adds five flops
+(``u_decoder.install_wait_count[4:0]``) on the free-running clock leaf that clocks the arbiters' freeze flops and on
+scan chain 4, and drops the rebuild's dictionary hold flop, which nothing reads in that revision. Against run 13's database the ECO adds 130 cells, removes 108, resizes 19
+(threshold-voltage swaps among them) and moves 8, within the 200 added and 300 moved that it may (sign-off's frozen
+check, run 14); every net was routed again.
+
+The ECO revision's views are written by the same target from its own database (``make handoff-revision
+HANDOFF_REVISION=eco HANDOFF_DB=build/flow_eco/results/asap7/mcl_lane/eco NUM_CORES=2``, run 14): its GDS has 188
+cells, its LEF and models the same 3,389 signal pins and arc counts as the base's, and ``clk`` to ``host_rd_valid``
+reads 615.3, 440.2 and 341.1 ps at SS, TT and FF. Its port figures (``scripts/port_summary.py``) are within 7 ps of
+the base's above, except the latest clock-to-output of the ``host_rd`` outputs at SS, 610.7 ps against 580.6 ps,
+since the ECO layout routed every net again; its clock tree paths are within 0.4 ps of the base's.
 
 Open items
 ----------
 
-- The views above were written from run 10 for development. The base revision's delivered views come from the final
-  run of ``build/flow``, and the ECO revision's from its own database, which does not exist yet.
-- Run 10 is not signed off. Sign-off gave -108.1 ps of setup slack at SS on 1,858 endpoints, -17.3 ps of hold slack,
-  23 pins over the slew limit at SS and a static drop of 5.38% on ``VDD`` and 5.91% on ``VSS`` with one feed point for
-  each bump. The port timing above will change with the final run.
-- The static drop figures are open until the final run, and their feed model needs the chip's bump pad size.
+- Margins are small in both revisions: +2.61 ps setup and +5.42 ps hold in the base, +2.94 ps and +6.44 ps in the
+  ECO revision (sign-off's slack check, run 14).
+- The static drop figures rest on 20 um bump pads fed along their middle 16 um; the chip's pad size and its own drop
+  up to the bumps are the chip's to confirm.
 - The SRAM timing and power rest on typical-only views, and the SRAM cells of the GDS are empty.
 - The views have not been tried in a chip-level flow.

@@ -499,8 +499,10 @@ merged into unnamed nets, and ``dict_install_hold``, whose flop the ECO removes.
 checks that the bench patch makes at the ports: the 21-cycle read bound, the forced cycles that show as lines 9
 cycles apart, the rebuild bounds and the data of every read.
 
-The ECO layout has not yet been built on a final base database. On the one built on run 11's routed database
-(81,283 instances), the build took 450 s on two cores and all four runs pass with the figures of the ECO RTL.
+On run 14's ECO layout, built on run 13's signed-off database (82,115 instances), ``make signoff`` ran the four
+runs: the build took 699 s beside both sign-off runs and all four pass with the figures of the ECO RTL (reads of at
+most 21 cycles, 512 forced cycles, rebuilds of 18,340 and 9,100 cycles). On the earlier ECO layout of run 11's
+routed database (81,283 instances) the build took 450 s on two cores with the same results, which the table gives.
 
 .. list-table::
    :header-rows: 1

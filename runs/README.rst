@@ -148,3 +148,12 @@ that of global routing from run 07 on.
      - 0
      - 12,094
      - 82,083
+   * - `14 <14_eco_release.rst>`_
+     - ECO revision's GDS on run 13's database, SIGNOFF PASS for both revisions (release 1.0)
+     - +2.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 12,099
+     - 82,105

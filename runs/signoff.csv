@@ -18,3 +18,22 @@ mcl_lane,setup_slack_ns,0.00261
 mcl_lane,synth_cells,66864
 mcl_lane,timed_endpoints,80425
 mcl_lane,wire_length_um,777421
+mcl_lane_eco,bench_encoder_freeze_cycles,521
+mcl_lane_eco,bench_read_cycles_per_line,8
+mcl_lane_eco,bench_read_latency_cycles,20
+mcl_lane_eco,bench_rebuild_cycles,2940
+mcl_lane_eco,bench_rebuild_read_latency_cycles,21
+mcl_lane_eco,bench_write_cycles_per_line,8
+mcl_lane_eco,cell_area_um2,12099.4
+mcl_lane_eco,core_area_um2,31640.7
+mcl_lane_eco,die_area_um2,33207.4
+mcl_lane_eco,excepted_endpoints,188
+mcl_lane_eco,exceptions,7
+mcl_lane_eco,hold_slack_ns,0.00644
+mcl_lane_eco,max_delays_ns,1
+mcl_lane_eco,period_ns,1
+mcl_lane_eco,power_mw,70.0214
+mcl_lane_eco,setup_slack_ns,0.00294
+mcl_lane_eco,synth_cells,66616
+mcl_lane_eco,timed_endpoints,80445
+mcl_lane_eco,wire_length_um,780707

@@ -21,32 +21,38 @@ finding or a failing test.
 
 ## Targets and results
 
-The figures are those of run 13 (run record 13), which built the base revision with `make eco` from an empty
-`build/` at the flow of commit 4fcad64 and ran `signoff run signoff/mcl_lane.toml --record` on it at commit 98e4ea0.
-It gave SIGNOFF PASS for the base revision: 28 checks pass, and frozen, antenna, rebuilt, levels, faults and
-record do not apply. The project's own checks pass on the same database: four-state, the scan shift through all 16
-chains, the clock report at SS, TT and FF, and the floorplan check. The ECO revision is not signed off (Open items).
+Release 1.0 is commit fd5ac37, tagged `v1.0`. `make signoff SIGNOFF_ARGS=--record` ran once on a clean clone of
+that commit (run record 14, 88 minutes) and gave SIGNOFF PASS for both revisions: 28 checks pass for the base
+(frozen, antenna, rebuilt, levels, faults and record do not apply) and 29 for the ECO revision (antenna, rebuilt,
+levels, faults and record do not apply). The project's own checks pass in the same run: four-state, the scan shift
+through all 16 chains, the clock report at SS, TT and FF and the floorplan check on the base, and the scan shift and
+the four gate-level install runs on the ECO revision. The base's database is run 13's, built from an empty `build/`
+by the committed flow (run record 13). The ECO revision's layout was built on it by `make signoff` on a clean clone
+of ddcc87f and finished by the launch flop stage of fd5ac37; its stamp was written by hand after the stamp's name was
+shortened (run record 14). `signoff/pending` holds no row.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +2.61 ps at the worst of both modes and three corners (run 11: -33.2 ps on 63 endpoints; run 10: -108.1 ps) | run 13, sign-off slack check |
-| hold, 8 ps uncertainty | slack >= 0 | +5.42 ps at the worst of both modes and three corners (run 11: -8.0 ps at FF) | run 13, sign-off slack check |
-| slew at SS | Liberty's 320 ps | no pin over (run 11: 3 pins up to 342.8 ps) | run 13, sign-off electrical check |
-| clock-pin slew at TT | at most 60 ps | 51.7 ps at most on the 14,578 register clock pins (run 11: 92.8 ps on 121 pins over). The flow's extraction reads up to 60.6 ps on three clock-gate copies' clock pins, which sign-off does not judge (run record 13) | run 13, sign-off clocks check; the flow's extraction at TT |
-| port registers about the mean clock arrival | within 30 ps at every corner | all within 30 ps at SS, TT and FF; the furthest -26.7 ps (`pass_in`, SS) and +20.4 ps (`host_rd_out`, FF) | run 13, `scripts/clock_report.tcl` |
-| `clk` register skew | | 58.8 ps at SS, 44.3 ps at TT, 43.4 ps at FF; insertion 390.7, 272.6 and 205.7 ps on average | run 13, `scripts/clock_report.tcl` |
-| write rate | at most 8 cycles a line | 8.000 | bench run `test=workload` |
-| read rate | at most 8 cycles a line | 8.000 | bench run `test=workload` |
-| read latency, input to output register | at most 23 cycles | 20 | bench run `test=workload` |
-| coverage | 90% of lines and branches | 97.8% of lines, 96.7% of branches | sign-off coverage check |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | sign-off mutants check |
-| size | about 50,000 placed cells, at most 1.5 x 100,000 synthesized | 66,864 synthesized, 82,083 placed | run 13, sign-off size check, `scripts/check_floorplan.py` |
-| outline | about 1.3:1 at 46% starting utilization | 200.7 x 157.7 um core (1.27:1), 46.4% at the floorplan, 53.0% after routing | run 13, `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | 24.4% | run 13, `scripts/check_floorplan.py` |
-| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, no router violation; no open or short; DRC and LVS pass | run 13, sign-off routing, drc and lvs checks |
-| static IR drop | within 3% per rail | 1.76% on VDD, 1.91% on VSS (M8 and M9 straps 2.0 um wide at 8 um, 20 um bump pads); run 10: 5.38% and 5.91% with one feed point a bump, and on its layout with the new grid and the bumps shifted by half their pitch 1.33% and 1.35% | run 13, sign-off ir check; run record 11 |
-| power | | 70.0 mW at TT | run 13, sign-off power check, SRAM power estimated |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (base revision); `signoff/pending` holds no row | run 13, `signoff/pending` |
+| target | specification | base revision | ECO revision | source |
+|---|---|---|---|---|
+| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +2.61 ps at the worst of both modes and three corners (run 11: -33.2 ps; run 10: -108.1 ps) | +2.94 ps | run 14, sign-off slack check |
+| hold, 8 ps uncertainty | slack >= 0 | +5.42 ps (run 11: -8.0 ps at FF) | +6.44 ps | run 14, sign-off slack check |
+| slew at SS | Liberty's 320 ps | no pin over | no pin over | run 14, sign-off electrical check |
+| clock-pin slew at TT | at most 60 ps | 51.7 ps at most on 14,578 register clock pins. The flow's extraction reads up to 60.6 ps on three clock-gate copies' clock pins, which sign-off does not judge (run record 13) | 51.6 ps on 14,582 | run 14, sign-off clocks check |
+| port registers about the mean clock arrival | within 30 ps at every corner (sign-off: 50 ps) | all within 30 ps at SS, TT and FF; the furthest -26.7 ps (`pass_in`, SS) and +20.4 ps (`host_rd_out`, FF); sign-off: 32.1 ps at most from the mean of all `clk` registers | sign-off: 31.9 ps at most | run 13, `scripts/clock_report.tcl`; run 14, sign-off clocks check |
+| `clk` register skew | | 58.8 ps at SS, 44.3 ps at TT, 43.4 ps at FF; insertion 390.7, 272.6 and 205.7 ps on average | insertion 392.2, 273.7 and 206.5 ps on average | run 13, `scripts/clock_report.tcl`; run 14, sign-off clocks check |
+| write rate | at most 8 cycles a line | 8.000 | 8.000 | bench run `test=workload` |
+| read rate | at most 8 cycles a line | 8.000 | 8.000 | bench run `test=workload` |
+| read latency, input to output register | at most 23 cycles | 20 | 20 | bench run `test=workload` |
+| read latency during a rebuild's installs | at most 21 cycles in the ECO revision | up to 534 | 21 (`FIGURE install_read_latency_cycles`), also on the routed netlist | sign-off bench check; `make eco-gate-install` |
+| ECO size | at most 200 cells added, 300 moved | | 130 added, 8 moved (108 removed, 19 resized) | run 14, sign-off frozen and goals checks |
+| coverage | 90% of lines and branches | 97.8% of lines, 96.7% of branches | 99.0%, 98.4% | sign-off coverage check |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 | sign-off mutants check |
+| size | about 50,000 placed cells, at most 1.5 x 100,000 synthesized | 66,864 synthesized, 82,083 placed | 66,616 synthesized, 82,105 placed | run 14, sign-off size check |
+| outline | about 1.3:1 at 46% starting utilization | 200.7 x 157.7 um core (1.27:1), 46.4% at the floorplan, 53.0% after routing | the same outline, 53.0% after routing | runs 13 and 14, `scripts/check_floorplan.py`; run 14, sign-off frozen check |
+| SLVT share | at most 25% of cells | 24.4% | 24.4% | runs 13 and 14, `scripts/check_floorplan.py` |
+| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, no router violation; no open or short; DRC and LVS pass | the same | run 14, sign-off routing, drc and lvs checks |
+| static IR drop | within 3% per rail | 1.76% on VDD, 1.91% on VSS (M8 and M9 straps 2.0 um wide at 8 um, 20 um bump pads); run 10: 5.38% and 5.91% with one feed point a bump | 1.76%, 1.91% | run 14, sign-off ir check |
+| power | | 70.0 mW at TT | 70.0 mW | run 14, sign-off power check, SRAM power estimated |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | run 14, `signoff/pending` holds no row |
 
 SRAM timing and power rest on the typical-only fakeram views and are estimates.
 
@@ -73,8 +79,10 @@ copies none of its files.
 | `make four-state` | Icarus run in which no control output is unknown after reset |
 | `make ci-place` | synthesis, floorplan and global placement, then the placed-design checks, the floorplan check and `signoff run --early` |
 | `make place` | through detailed placement and timing repair |
-| `make signoff` | the whole flow to GDS with the timing ECO stages (threshold-voltage swaps, clock-net splits, slew, setup and hold repair with the changed nets routed again, last swaps), then `signoff run` beside the four-state run, the scan shift through every chain, the clock report at three corners and the floorplan check |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of each routed revision in `build/handoff/` |
+| `make signoff` | the whole flow to GDS with the timing ECO stages (threshold-voltage swaps, clock-net splits, slew, setup and hold repair with the changed nets routed again, last swaps), then the ECO revision's layout (`make eco-flops`), then `signoff run` of each revision, beside the four-state run, the scan shift through every chain, the clock report at three corners and the floorplan check on the base, and the scan shift and the four gate-level install runs on the ECO revision |
+| `make eco-layout`, `make eco-flops` | the ECO revision on the base's routed database: synthesis of the ECO RTL, the patch with its placement and repair, routing, gate swaps, GDS (`eco-layout`); then SLVT launch flops on setup misses that remain and the GDS again (`eco-flops`), in `build/flow_eco/` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of each routed revision in `build/handoff/`; `make handoff-revision HANDOFF_REVISION=NAME HANDOFF_DB=FOLDER` writes one |
+| `python3 scripts/port_summary.py build/handoff/NAME` | each interface's worst setup, hold and clock-to-output and each clock's tree paths from a revision's timing models |
 
 `make signoff` rebuilds every result from the committed files. In run 13 the flow to GDS took 4 h 41 min from an
 empty `build/`: 3 min for synthesis, 8 min for global placement, 15 min for placement repair and 14 min for the clock
@@ -84,26 +92,26 @@ splits and repair, 1 h 28 min to route every net again from its guide (33 GB) an
 polish and the GDS. The sign-off run took 77 minutes on six cores, most of it in the timing audit of `func` at SS.
 Each flow stage reruns only when the content of its inputs changes (`flow/flow.mk`). Detailed routing does not
 repeat exactly at the same thread count: run 13's first pass left 34,730 violations where run 11's left 34,656 from
-the same global route, so a rebuild gives a database of its own, which needs its own sign-off run. CI on a clean
-checkout passed in 17.3 minutes beside a flow run.
+the same global route, so a rebuild gives a database of its own, which needs its own sign-off run. In run 14 the ECO
+layout took 4 min for synthesis, 15 min for the patch and repair, 22 min for a routing of the changed nets that
+stopped on DRT-1231, 1 h 55 min to route every net from its guide on eight threads (31 GB), 12 min for the report,
+extraction, gate swaps and GDS, and 8 min for the launch flop stage; both sign-off runs side by side took 88 minutes.
+`make signoff` builds the ECO layout before the sign-off runs start, since its routing beside the base's sign-off run
+left the machine 0.4 GB free.
 
 ## Open items
 
-- The ECO revision is not signed off. On run 13's database the ECO layout's patch and repair add 130 cells and move
-  18 (at most 200 and 300), and the changed logic reads -20.5 ps of setup on the base's routed parasitics, from a
-  dictionary arbiter's `freeze` register into the rebuild's `g_next` clock-gate enables, through two base `OR3x1`
-  gates that the repair holds. Routing only the changed nets stopped on a pin that the ECO had not touched
-  (DRT-1231); `make eco-route` now routes every net again from its guide after that error, and the ECO's
-  threshold-voltage swaps after routing (`flow/eco_layout_polish.tcl`) are written for such paths. Neither has run to the
-  end (run record 13).
-- The hand-off views of run 13 and of the ECO revision are not built; `make handoff` stops while the ECO revision's
-  database is missing, and doc/integration.rst still gives run 10's figures. `v1.0` is not tagged.
-- The flow's extraction reads three clock-gate copies' clock pins at 60.3 to 60.6 ps at TT, behind two tree leaves
-  that took those copies in the timing ECO without being judged again; sign-off judges register clock pins only
-  (run record 13).
-- The decode loops' registers lack the flow's extra setup uncertainty that the lookahead's have, and the margins
-  left are small (+2.6 ps setup, +5.4 ps hold).
-- Surviving mutants (one in the base draw, two in the ECO draw) are listed with the reason that no output changes
+- Margins are small: +2.61 ps setup and +5.42 ps hold in the base, +2.94 ps and +6.44 ps in the ECO revision. The
+  decode loops' registers lack the flow's extra setup uncertainty that the lookahead's have.
+- The stamp of run 14's ECO layout was written by hand under the shortened stamp name rather than routing the ECO
+  again; a rebuild from an empty `build/` routes it again, and, since detailed routing does not repeat exactly, gives
+  a database that needs its own sign-off run (run record 14).
+- The flow's extraction reads three clock-gate copies' clock pins of the base at 60.3 to 60.6 ps at TT, behind two
+  tree leaves that took those copies in the timing ECO without being judged again; sign-off judges register clock
+  pins only (run record 13).
+- Surviving mutants (base 27 and 106, ECO 98 and 106) are listed with the reason that no output changes
   (doc/verification.rst).
 - The design has about 67,000 synthesized cells against the estimate of 50,000, at the smallest planned
   `LOOKAHEAD` of 16 (plan, sizing).
+- SRAM timing and power rest on the typical-only fakeram views, and the views have not been tried in a chip-level
+  flow (doc/integration.rst).
