@@ -313,11 +313,13 @@ A request raised during a core reset is thus performed once the reset ends. Afte
 that was high when the reset began is never passed on, so a reset of the register domain cannot repeat an access.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``mcl_clock_gate``, with the test enable on ``scan_en``. Before the
-clock tree is built, each gate is copied once for every group of at most 24 registers that it clocks, grouped by
-location, and each copy (``ICGx4_ASAP7_75t_R``) stands amid its group and drives it without buffers. The tree is
-built on the root nets, so the gates are its sinks beside the ungated registers. A gate is then clocked one stage
-ahead of its registers, and its enable loses only the gate's own delay, where a gate of 530 registers with its own
-subtree lost 200 ps. ``scan_en`` reaches about 15,400 pins, and its tree is built by location like a clock tree,
+clock tree is built, each gate is copied once for every group of at most 16 registers that it clocks, grouped by
+location and halved again until the group's registers span at most 30 um (half perimeter), and each copy stands amid
+its group and drives it without buffers (``ICGx8DC_ASAP7_75t_R`` for more than 8 registers, else
+``ICGx4_ASAP7_75t_R``). The tree is built on the root nets, so the gates are its sinks beside the ungated registers. A gate is then clocked one stage ahead of its registers, and its enable loses only
+the gate's own delay, where a gate of 530 registers with its own subtree lost 200 ps. Each SRAM's clock pin is driven
+by a copy of the nearest ungated leaf's buffer, fed from that leaf's input so that it stands at the leaf's depth,
+beside the SRAM and driving it alone. ``scan_en`` reaches about 15,400 pins, and its tree is built by location like a clock tree,
 with shorter branches to the gates and to the ``reg_clk`` registers.
 
 Every flop is a scan flop, the reset synchronizers included, since none has an asynchronous reset. There are 15 core
@@ -458,6 +460,15 @@ about 380 ps for the port buffer and a tree of three levels. The 58 ``reg_clk`` 
 1 ns between the nearest edges of the two clocks, which leaves about 150 ps after the port, so they have a branch of
 one level of their own. ``scan_out[15]``, which ``scan_en`` reaches through the chain's output gate, is timed on
 ``clk`` in ``func`` for the same reason, and ``scan_in[15]`` on ``reg_clk``.
+
+The flow ends each revision's layout with a check of its own on its extraction, inside sign-off's limits by a margin
+that covers the spread between builds, since detailed routing does not repeat from one build to the next: every clock
+pin of a register, clock gate or SRAM at most 55 ps at TT (sign-off: 60 ps on register clock pins), every port
+register within 25 ps of the mean arrival of ``clk`` at SS, TT and FF (30 ps in the project's clock report), and no
+negative setup at SS or hold at FF. Hold is repaired to 15 ps after routing in both revisions: with 10 ps, one build
+signed off at +5.4 ps and a second build of the same flow inputs at +5.2 ps for the base revision and +1.4 ps for the
+ECO revision, so routing and the later threshold-voltage swaps took up to 9 ps of it. The swaps of launch flops that
+follow are undone where hold would fall below 5 ps. A miss of the check stops the flow with an error that names it.
 
 ECO revision
 ------------

@@ -4,7 +4,12 @@
 # beside it. A gate then sits one cell above its registers, and its enable paths lose only the gate's own delay.
 # Sign-off holds clock-pin slew to 60 ps at TT. Run 10's ICGx4 copies with 16 to 24 registers reached 95 ps there
 # (319 pins over), so a group has at most 16 registers, and one of more than 8 gets the ICGx8DC.
+# The wire counts as much as the count: in run 13, copies of 16 registers whose box spanned 50 to 70 um (half
+# perimeter) read 67 to 91 ps routed at TT and needed a split after routing, whose copies then loaded the tree's
+# leaves, while copies spanning under 30 um read at most 30 ps. A group is therefore halved again until its
+# registers span at most clone_span um, for the gates that are not copied too.
 set clone_limit 16
+set clone_span 30.0
 set ::large_group 8
 set block [ord::get_db_block]
 
@@ -22,6 +27,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# half perimeter of the box of a group's pins
+proc group_span {group} {
+  set xs [lmap item $group {lindex $item 1}]
+  set ys [lmap item $group {lindex $item 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# groups of at most limit items, each halved again by location until it spans at most span
+proc split_by_span {items limit span} {
+  set groups {}
+  foreach group [split_by_location $items $limit] {
+    if {[llength $group] > 1 && [group_span $group] > $span} {
+      lappend groups {*}[split_by_span $group [expr {([llength $group] + 1) / 2}] $span]
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
 set clones 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -32,7 +57,8 @@ foreach gate $gates {
       lappend sinks [list $iterm $x $y]
     }
   }
-  if {[llength $sinks] <= $clone_limit} {
+  set groups [split_by_span $sinks $clone_limit [ord::microns_to_dbu $clone_span]]
+  if {[llength $groups] == 1} {
     $gate swapMaster [gate_master $sinks]
     continue
   }
@@ -43,7 +69,7 @@ foreach gate $gates {
   }
 
   set index 0
-  foreach group [split_by_location $sinks $clone_limit] {
+  foreach group $groups {
     lassign [group_centre $group] x y
 
     # a gate joins the region of its registers when they all share one
@@ -87,4 +113,5 @@ foreach gate $gates {
     incr clones
   }
 }
-utl::info FLW 940 "[llength $gates] clock gates, $clones copies added for groups of at most $clone_limit registers."
+utl::info FLW 940 "[llength $gates] clock gates, $clones copies added for groups of at most $clone_limit registers\
+  spanning at most $clone_span um."

@@ -10,8 +10,8 @@ ECO_STAMPS = $(ECO_BUILD)/stamps
 # The patch edits files of rtl/ and adds none, so the ECO RTL has the same file names.
 ECO_RTL_FILES = $(patsubst $(PROJECT_DIR)/rtl/%,$(PROJECT_DIR)/build/eco/rtl/%,$(RTL_FILES))
 
-# a fixed thread count, so that the ECO's routing repeats exactly
-ECO_CORES := 8
+# a fixed thread count, so that the ECO's routing repeats exactly; the ECO layout runs alone, before the sign-off runs
+ECO_CORES := 14
 ECO_ORFS = mkdir -p $(ECO_BUILD) && cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ECO_BUILD) FLOW_VARIANT=eco \
 	NUM_CORES=$(ECO_CORES) VERILOG_FILES="$(ECO_RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
@@ -19,7 +19,7 @@ ECO_LATE_ORFS = $(subst DESIGN_CONFIG=$(FLOW_DIR)/config.mk,DESIGN_CONFIG=$(FLOW
 
 # The stamp is named by the content of the ECO's inputs and by the base's own stamp: the timing ECO's where it has
 # run on the routed database, else the final stage's.
-ECO_LAYOUT_INPUTS = $(RTL_FILES) $(PROJECT_DIR)/eco/rtl.patch $(FLOW_DIR)/config.mk $(FLOW_DIR)/route.mk \
+ECO_LAYOUT_INPUTS = $(RTL_FILES) $(PROJECT_DIR)/eco/rtl.patch $(FLOW_DIR)/config.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/parasitics_clock.tcl \
 	$(addprefix $(FLOW_DIR)/,eco.mk eco_layout.tcl eco_cones.tcl eco_patch.tcl eco_layout_repair.tcl eco_layout_route.tcl eco_layout_polish.tcl) \
 	$(wildcard $(PROJECT_DIR)/constraints/*)
 ECO_BASE_STAMP = $(if $(wildcard $(ECO_STAMP)),$(ECO_STAMP),$(FINAL_STAMP))
@@ -28,7 +28,7 @@ ECO_BASE_STAMP = $(if $(wildcard $(ECO_STAMP)),$(ECO_STAMP),$(FINAL_STAMP))
 name_digest = $(shell echo '$(notdir $(1))' | sha256sum | cut -c1-16)
 ECO_LAYOUT_STAMP := $(ECO_STAMPS)/eco_layout-$(call digest,$(ECO_LAYOUT_INPUTS))-$(call name_digest,$(ECO_BASE_STAMP))
 # the launch flop swaps after the ECO layout, a stage of their own on its final database
-ECO_FLOPS_INPUTS = $(FLOW_DIR)/eco_layout_flops.tcl $(wildcard $(PROJECT_DIR)/constraints/*)
+ECO_FLOPS_INPUTS = $(FLOW_DIR)/eco_layout_flops.tcl $(PROJECT_DIR)/scripts/clock_report.tcl $(wildcard $(PROJECT_DIR)/constraints/*)
 ECO_FLOPS_STAMP := $(ECO_STAMPS)/eco_flops-$(call digest,$(ECO_FLOPS_INPUTS))-$(call name_digest,$(ECO_LAYOUT_STAMP))
 
 .PHONY: eco-layout eco-layout-stage eco-patch eco-route eco-synth eco-scan-shift eco-gate-install eco-design signoff-eco \
@@ -42,7 +42,8 @@ $(ECO_LAYOUT_STAMP): | $(FINAL_STAMP) eco-rtl
 	$(MAKE) eco-layout-stage
 	touch $@
 
-# SLVT launch flops on the setup misses that the layout's gate swaps leave, then the GDS again
+# SLVT launch flops on the setup misses that the layout's gate swaps leave, then the GDS again and the flow's check of
+# the final database (check-clocks in flow/flow.mk)
 eco-flops: $(ECO_FLOPS_STAMP)
 
 $(ECO_FLOPS_STAMP): $(ECO_LAYOUT_STAMP)
@@ -52,6 +53,8 @@ $(ECO_FLOPS_STAMP): $(ECO_LAYOUT_STAMP)
 	$(ECO_LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout_flops.tcl RUN_LOG_NAME_STEM=7_eco_flops_apply \
 		ECO_FLOPS_STEP=apply
 	$(ECO_LATE_ORFS) do-gds
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check-clocks CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+		CLOCK_STEM=eco_check_clocks
 	touch $@
 
 # the ECO's own steps, without the base stages, on the database in ECO_BASE

@@ -14,6 +14,12 @@ source $::env(FLOW_SCRIPTS)/location_groups.tcl
 
 # 8 ps below the limit, for the error of the estimated wires of a split net
 set slew_limit 52.0
+# A tree leaf that takes a clock gate's copy is held lower. In run 13 the four leaves that took copies read 41.7 to
+# 53.0 ps on estimated wires with the trunk's M5 resistance and 58.7 to 71.7 ps routed, 1.27 to 1.43 times as much.
+# With the leaves' resistance of flow/parasitics_clock.tcl their final wires read from 5.3 ps under to 3.3 ps over
+# the routed figures of 50 to 61 ps, so 45 ps estimated keeps a receiving leaf's routed pins under the flow's 55 ps.
+set leaf_limit 45.0
+set ::leaf_nets [dict create]
 set block [ord::get_db_block]
 
 # clock pins of registers, clock gates and SRAMs; the inputs of the tree's own buffers are not held to the limit
@@ -126,13 +132,18 @@ proc split_net {net} {
   # In run 11's first trial a gate's copy hung on the gate's own leaf, 40 um away, and that wire put 44 ps and
   # 137 ps of slew ahead of it at FF. A copy of a clock gate takes its clock from the nearest leaf of the same tree.
   if {[dict exists $inputs CLK] && [string match ICG* [[$gate getMaster] getName]]} {
-    dict set inputs CLK [nearest_leaf [dict get $inputs CLK] $x $y]
+    set leaf [nearest_leaf [dict get $inputs CLK] $x $y]
+    dict set inputs CLK $leaf
+    dict set ::receivers $leaf 1
   }
   foreach {pin input} $inputs {
     [$clone findITerm $pin] connect $input
   }
   set part [odb::dbNet_create $block "[$net getName]_eco$index"]
   $part setSigType CLOCK
+  if {[dict exists $::leaf_nets $net]} {
+    dict set ::leaf_nets $part 1
+  }
   [$clone findITerm [[[driver_iterm $net] getMTerm] getName]] connect $part
   foreach sink $move {
     set iterm [lindex $sink 0]
@@ -175,17 +186,26 @@ set ::splits {}
 set pending $candidates
 for {set round 1} {$round <= 3 && [llength $pending]} {incr round} {
   set parts {}
+  set ::receivers [dict create]
   foreach net $pending {
     if {[llength [sink_list $net]] < 2} {
       continue
     }
     lappend parts $net [split_net $net]
   }
+  # A leaf that takes a clock gate's copy carries a new load. In run 13 four copies on clkbuf_leaf_225_clk took its
+  # farthest pin to 71.7 ps at TT, routed, and it had not been checked, so each such leaf is judged with the parts.
+  dict for {leaf unused} $::receivers {
+    dict set ::leaf_nets $leaf 1
+    if {$leaf ni $parts} {
+      lappend parts $leaf
+    }
+  }
   estimate_parasitics -placement
   set pending {}
   foreach net $parts {
     set slew [worst_sink_slew $net]
-    if {$slew > $slew_limit} {
+    if {$slew > ([dict exists $::leaf_nets $net] ? $leaf_limit : $slew_limit)} {
       lappend pending $net
     }
     utl::info FLW 1102 [format "Round %d: %s with %d sinks, %.1f ps estimated." $round [$net getName] \

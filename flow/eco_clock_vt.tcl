@@ -1,6 +1,9 @@
 # The repair's clock-net splits are judged on estimated wires. Routed, a few leaves that also took the clock of a
 # far clock-gate copy stayed near the 60 ps limit at TT (run 12: 13 pins on 3 leaves, up to 70.4 ps), so the driver of
-# every clock net with a pin over 57 ps at TT is listed for a swap to SLVT, which keeps its pins and wires.
+# every clock net with a clock pin over 52 ps at TT is listed for a swap to SLVT, which keeps its pins and wires. The
+# flow holds every clock pin (registers, clock gates and SRAMs) to 55 ps at TT, 5 ps inside sign-off's limit, so that
+# a build that routes differently stays under it. Clock gates have SLVT twins too. A pin over 55 ps whose driver has
+# no swap left stops the stage (FLW-1125), since no later stage mends it.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/7_eco_repaired.odb
@@ -8,29 +11,52 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 read_spef $::env(RESULTS_DIR)/7_eco_repaired.spef
 
-set slew_limit 57.0
+set swap_limit 52.0
+set check_limit 55.0
 set drivers [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew <= $slew_limit} {
+set stuck {}
+set clock_pins {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF|ICG|fakeram)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend clock_pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+utl::info FLW 1134 "[llength $clock_pins] clock pins of registers, clock gates and SRAMs."
+foreach pin $clock_pins {
+  set net [get_nets -of_objects $pin]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $swap_limit} {
+    continue
+  }
+  set driver [get_pins -of_objects $net -filter "direction == output"]
   set cell [get_cells -of_objects $driver]
   set master [get_property $cell ref_name]
-  if {![regexp {^BUFx[0-9]+_ASAP7_75t_[RL]$} $master]} {
-    utl::warn FLW 1125 "[get_full_name $pin] is at [format %.1f $slew] ps behind $master, which has no SLVT swap here."
+  if {![regexp {^(BUFx[0-9]+|ICGx[0-9a-zA-Z]+)_ASAP7_75t_R$} $master]} {
+    if {$slew > $check_limit} {
+      lappend stuck "[get_full_name $pin] at [format %.1f $slew] ps behind $master"
+    }
     continue
   }
-  dict set drivers [get_full_name $cell] [regsub {_[RL]$} $master _SL]
+  dict set drivers [get_full_name $cell] [regsub {_R$} $master _SL]
   utl::info FLW 1126 "[get_full_name $pin]: [format %.1f $slew] ps at TT behind [get_full_name $cell]."
+}
+if {[llength $stuck]} {
+  foreach line $stuck {
+    utl::warn FLW 1133 "$line, which has no SLVT swap left."
+  }
+  utl::error FLW 1125 "[llength $stuck] clock pins over $check_limit ps at TT have no SLVT swap left: [lindex $stuck 0]."
 }
 
 # A split copy hung on a tree buffer's net loads it with a long wire. Behind clkbuf_4_13_0_clk_regs in run 12 that
 # took a port clock buffer's input to 96.7 ps, and its two output registers to 45 ps after the mean arrival against
 # the 30 ps allowed. A port clock buffer (flow/port_clocks.tcl) whose input is over 90 ps at TT goes to SLVT with its
 # driver. Inner tree buffers reach 80 to 105 ps there too, but moving them would move whole subtrees.
-foreach cell [get_cells port_clock_*] {
+foreach cell [get_cells -quiet port_clock_*] {
   set master [get_property $cell ref_name]
   set pin [get_pins -of_objects $cell -filter "direction == input"]
   if {![regexp {^BUFx[0-9]+_ASAP7_75t_[RL]$} $master] || [llength $pin] != 1} {

@@ -57,7 +57,9 @@ eco_find_cone
 # Hold buffers go back where the short paths need them, on estimated wires. The setup margin, checked with each
 # buffer in place, keeps them off pins that a late path passes.
 set setup_margin 15
-set hold_margin 10
+# 15 ps of hold, as the base's timing ECO repairs (flow/eco_repair.tcl): with 10, a clean build's ECO revision signed
+# off at +1.4 ps.
+set hold_margin 15
 estimate_parasitics -placement
 dict for {endpoint buffers} $taken {
   foreach buffer $buffers {

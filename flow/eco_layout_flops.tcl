@@ -2,7 +2,7 @@
 # paths that are SLVT already: on run 14 the decode loop's offset_copy registers at -0.8 ps, after every net was
 # routed again from its guide. Their launch flops go to SLVT, as the base revision's polish does (flow/eco_polish.tcl),
 # which shortens clock to output and keeps every pin, wire and clock-tree cell. A swap that takes the worst hold below
-# its figure before the swap, or below 1 ps, is undone. ECO_FLOPS_STEP=choose reads the ECO's final database with the
+# its figure before the swap, or below 5 ps, is undone. ECO_FLOPS_STEP=choose reads the ECO's final database with the
 # block's own constraints and its extraction and writes the swaps to 7_eco_flop_swaps.txt; ECO_FLOPS_STEP=apply
 # applies them to a fresh copy of the database with swapMaster, writes the final views and extracts again, as
 # flow/eco_layout_polish.tcl does. The step runs on 6_final in place: on a database whose swaps are made it finds no
@@ -45,7 +45,7 @@ if {$step eq "choose"} {
     set hold [sta::worst_slack_cmd min]
     set setup [sta::worst_slack_cmd max]
     replace_cell $flop ${stem}_SL
-    if {[sta::worst_slack_cmd min] < min($hold, 1e-12)} {
+    if {[sta::worst_slack_cmd min] < min($hold, 5e-12)} {
       replace_cell $flop $master
       utl::info FLW 1150 "[get_full_name $flop] kept at $master, for hold."
     } else {

@@ -43,8 +43,8 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # The paths still failing run through SLVT gates already, so their launch flops go to SLVT, which shortens clock to
-# output. repair_timing leaves flops alone, since every scan flop is in DONT_USE_CELLS. A flop whose swap costs
-# hold anywhere below 1 ps is swapped back.
+# output. repair_timing leaves flops alone, since every scan flop is in DONT_USE_CELLS. A flop whose swap takes the
+# worst hold below its figure before the swap, or below 5 ps, is swapped back, to keep the hold repair's margin.
 unset_dont_touch [all_registers -cells]
 set launches {}
 foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
@@ -57,7 +57,7 @@ foreach flop [lsort -unique $launches] {
   }
   set hold [sta::worst_slack_cmd min]
   replace_cell $flop ${stem}_SL
-  if {[sta::worst_slack_cmd min] < min($hold, 1e-12)} {
+  if {[sta::worst_slack_cmd min] < min($hold, 5e-12)} {
     replace_cell $flop $master
     utl::info FLW 1130 "[get_full_name $flop] kept at $master, for hold."
   } else {

@@ -44,6 +44,11 @@ write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_ma
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_final.spef
+# The extraction annotates one corner's view, so the slack below is read with the written parasitics loaded into
+# each corner, as flow/eco_polish.tcl reads them.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

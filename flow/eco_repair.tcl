@@ -127,9 +127,13 @@ repair_timing -setup -setup_margin 15 -sequence "sizeup,swap,buffer" -skip_vt_sw
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Hold is repaired to 15 ps. With 10 ps, run 13 signed off at +5.4 ps, and a clean build of the same flow inputs at
+# +5.2 ps for this revision and +1.4 ps for the ECO revision: routing and the later swaps take 5 to 9 ps, and a build
+# that routes differently must still end above zero.
+set hold_margin 15
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
 set_dont_use $delay_cells
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -174,18 +178,20 @@ foreach net [$block getNets] {
   }
 }
 
-# Every signal and clock net is routed again from its kept guide. Routed again only where they changed, the
-# nets beside new cells made the router stop on pins without an access point (DRT-1231: a scan-enable pin in
-# one trial, and a register's data pin in a later one that also took in the nets of the cells within 1 um
-# in the row of a changed cell), since it finds access points only for the pins of the nets it routes.
+# Only the touched nets lose their wires, and flow/eco_route.tcl routes them. Routed so, the nets beside new cells made
+# the router stop on pins without an access point in run 12's trials (DRT-1231: a scan-enable pin in one, and a
+# register's data pin in a later one), since it finds access points only for the pins of the nets it routes; the
+# stage then routes every signal and clock net again from its kept guide (ECO_ROUTE_ALL in flow/eco_route.tcl), which
+# took 80 minutes on run 13 where the changed nets alone take about a quarter of that.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+dict for {name unused} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-utl::info FLW 1114 "[dict size $touched] nets touched; the wires of all $rerouted routed nets removed, their guides kept."
+utl::info FLW 1114 "[dict size $touched] nets touched; the wires of $rerouted of them removed, their guides kept."
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/7_eco_placed.odb

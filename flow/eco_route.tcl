@@ -3,6 +3,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/7_eco_placed.odb
 set_thread_count $::env(NUM_CORES)
+# With ECO_ROUTE_ALL set, every signal and clock net loses its wires and is routed again from its guide: routing only
+# the changed nets can stop on a pin without an access point (DRT-1231).
+if {[env_var_equals ECO_ROUTE_ALL 1]} {
+  set unwired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  utl::info FLW 1118 "$unwired nets lose their wires and are routed again from their guides."
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/7_eco_maze.log \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 if {![design_is_routed]} {

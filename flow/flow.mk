@@ -12,9 +12,10 @@ SIGNOFF_CONFIG ?= $(PROJECT_DIR)/signoff/mcl_lane.toml
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Placement and routing repeat exactly only at a fixed thread count, so both are pinned: eight threads through
-# placement and twelve from the clock tree on, as in run 11.
+# placement, where more gain little, and fourteen from the clock tree on, where detailed routing (14 CPU hours on
+# run 13) runs alone on the machine's 15 cores.
 PLACE_CORES := 8
-ROUTE_CORES := 12
+ROUTE_CORES := 14
 
 ORFS = mkdir -p $(FLOW_BUILD) && cd $(PROJECT_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) \
@@ -46,13 +47,14 @@ SYNTH_STAMP := $(STAMPS)/synth-$(subst $() ,-,$(SYNTH_HASH))
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(call digest,$(FLOORPLAN_INPUTS))-$(notdir $(SYNTH_STAMP))
 GLOBAL_PLACE_STAMP := $(STAMPS)/global_place-$(call digest,$(GLOBAL_PLACE_INPUTS))-$(notdir $(FLOORPLAN_STAMP))
 PLACE_STAMP := $(STAMPS)/place-$(call digest,$(PLACE_INPUTS))-$(notdir $(GLOBAL_PLACE_STAMP))
-CTS_INPUTS = $(addprefix $(FLOW_DIR)/,route.mk pre_cts.tcl clone_clock_gates.tcl scan_enable_tree.tcl location_groups.tcl post_cts.tcl sram_clocks.tcl port_clocks.tcl join_regions.tcl design_rules.tcl)
+CTS_INPUTS = $(addprefix $(FLOW_DIR)/,route.mk pre_cts.tcl clone_clock_gates.tcl scan_enable_tree.tcl location_groups.tcl post_cts.tcl sram_clocks.tcl port_clocks.tcl join_regions.tcl design_rules.tcl port_registers.tcl parasitics_clock.tcl)
 ROUTE_INPUTS = $(addprefix $(FLOW_DIR)/,route.mk pre_global_route.tcl post_global_route.tcl design_rules.tcl join_regions.tcl)
 FINAL_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/final_report.tcl
 SWAP_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/eco_apply.tcl
 ECO_INPUTS = $(FLOW_DIR)/route.mk $(addprefix $(FLOW_DIR)/,eco_clock.tcl eco_repair.tcl eco_route.tcl eco_final.tcl \
 	location_groups.tcl join_regions.tcl pre_global_route.tcl)
-POLISH_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco_clock_vt.tcl $(FLOW_DIR)/eco_polish.tcl $(FLOW_DIR)/eco_polish_apply.tcl $(FLOW_DIR)/final_report.tcl
+POLISH_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco_clock_vt.tcl $(FLOW_DIR)/port_registers.tcl $(FLOW_DIR)/eco_polish.tcl $(FLOW_DIR)/eco_polish_apply.tcl $(FLOW_DIR)/final_report.tcl \
+	$(PROJECT_DIR)/scripts/clock_report.tcl
 CTS_STAMP := $(STAMPS)/cts-$(call digest,$(CTS_INPUTS))-$(notdir $(PLACE_STAMP))
 ROUTE_STAMP := $(STAMPS)/route-$(call digest,$(ROUTE_INPUTS))-$(notdir $(CTS_STAMP))
 FINAL_STAMP := $(STAMPS)/final-$(call digest,$(FINAL_INPUTS))-$(notdir $(ROUTE_STAMP))
@@ -60,7 +62,7 @@ SWAP_STAMP := $(STAMPS)/swap-$(call digest,$(SWAP_INPUTS))-$(notdir $(FINAL_STAM
 REPAIR_STAMP := $(STAMPS)/eco-$(call digest,$(ECO_INPUTS))-$(notdir $(SWAP_STAMP))
 ECO_STAMP := $(STAMPS)/polish-$(call digest,$(POLISH_INPUTS))-$(notdir $(REPAIR_STAMP))
 
-.PHONY: synth floorplan global_place place cts route final eco clock-report ci-place check-placed check-floorplan signoff-early timing-report layout-image flow-clean
+.PHONY: synth floorplan global_place place cts route final eco clock-report check-clocks ci-place check-placed check-floorplan signoff-early timing-report layout-image flow-clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -121,7 +123,8 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 	touch $@
 
 # timing closure on the routed database: threshold-voltage swaps in place, then clock-net splits chosen at TT,
-# slew, setup and hold repair with the changed nets routed again, and the GDS
+# slew, setup and hold repair with the changed nets routed again (every net, where the router stops on a pin without
+# an access point), and the GDS
 $(SWAP_STAMP): | $(FINAL_STAMP)
 	rm -f $(STAMPS)/swap-* $(STAMPS)/eco-* $(STAMPS)/polish-*
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_timing.tcl RUN_LOG_NAME_STEM=7_eco_timing
@@ -134,31 +137,44 @@ $(REPAIR_STAMP): | $(SWAP_STAMP)
 	rm -f $(STAMPS)/eco-* $(STAMPS)/polish-*
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=7_eco_clock CORNERS=typical
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=7_eco_repair
-	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route
+	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route || { \
+		grep -q 'DRT-1231' $(LOGS)/7_eco_route.log && \
+		$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_all ECO_ROUTE_ALL=1; }
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_final.tcl RUN_LOG_NAME_STEM=7_eco_final
 	cp $(RESULTS)/6_final.odb $(RESULTS)/7_eco_repaired.odb
 	cp $(RESULTS)/6_final.spef $(RESULTS)/7_eco_repaired.spef
 	touch $@
 
-# threshold-voltage swaps for the clock-pin slew and setup misses that the repair's routing left
+# threshold-voltage swaps for the clock-pin slew and setup misses that the repair's routing left, then the flow's
+# own check of the final database: a known miss stops the build here, before sign-off
 $(ECO_STAMP): | $(REPAIR_STAMP)
 	rm -f $(STAMPS)/polish-*
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_clock_vt.tcl RUN_LOG_NAME_STEM=7_eco_clock_vt CORNERS=typical
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_polish.tcl RUN_LOG_NAME_STEM=7_eco_polish
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_polish_apply.tcl RUN_LOG_NAME_STEM=7_eco_polish_apply
 	$(LATE_ORFS) do-gds
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check-clocks CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
+		CLOCK_STEM=check_clocks
 	touch $@
 
 # clock insertion delay, skew and port-register arrivals, one corner a session
 CLOCK_DB ?= $(RESULTS)/4_cts.odb
 CLOCK_CORNERS ?= slow typical fast
+CLOCK_STEM ?= clock_report
 clock-report:
 	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
-		$(LATE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
-			CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CORNERS=$$corner || status=1; \
+		$(LATE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(CLOCK_STEM)_$$corner \
+			CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CORNERS=$$corner CLOCK_PORT_LIMIT=$(CLOCK_PORT_LIMIT) \
+			CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_TIMING=$(CLOCK_TIMING) || status=1; \
 	done; \
 	exit $$status
+
+# The flow's check of a final database, 5 ps inside sign-off's limits: clock pins of registers, clock gates and SRAMs
+# at most 55 ps at TT, port registers within 25 ps of the mean arrival at SS, TT and FF, and no negative setup at SS
+# or hold at FF, all on the flow's extraction.
+check-clocks:
+	$(MAKE) -f $(FLOW_DIR)/flow.mk clock-report CLOCK_PORT_LIMIT=25 CLOCK_SLEW_LIMIT=55 CLOCK_TIMING=1
 
 # continuous integration: through global placement, then the checks
 ci-place: global_place

@@ -1,51 +1,20 @@
 source $::env(FLOW_SCRIPTS)/location_groups.tcl
 
-# Port registers are held within 30 ps of the mean clock arrival at every corner. The slow corner spreads the
-# most, so each register further than 20 ps from the mean there is moved, a step a round: a late one onto a
-# lighter branch, an early one behind one more delay buffer on its clock net. Routing moved one register by 7 ps
-# past its placement estimate in run 10, so 10 ps are kept in hand.
+# Port registers are held within 30 ps of the mean clock arrival at every corner, and the flow's check of the final
+# database holds them to 25 ps. The slow corner spreads the most, so each register further than 20 ps from the mean
+# there is moved, a step a round: a late one onto a lighter branch, an early one behind one more delay buffer on its
+# clock net. Routing moved one register by 7 ps past its placement estimate in run 10. A limit of 15 ps did not
+# settle: in eight rounds it moved 1,257 to 2,110 registers up a stage, whose loads made the branches above them late,
+# and ended with registers 22 to 31 ps late. The routed tree is held by the check instead, and no clock net is split
+# onto a branch after routing any more, which took a clean build's host read registers 42 ps late.
 set port_limit 20.0
-set port_interfaces {
-  {host_wr_valid host_wr_tag[*] host_wr_data[*]} input
-  {host_wr_ready} output
-  {host_rd_ready} input
-  {host_rd_valid host_rd_tag[*] host_rd_data[*] host_rd_error} output
-  {mem_wr_ready} input
-  {mem_wr_valid mem_wr_tag[*] mem_wr_header[*] mem_wr_data[*]} output
-  {mem_rd_valid mem_rd_tag[*] mem_rd_header[*] mem_rd_data[*]} input
-  {mem_rd_ready} output
-  {pass_in[*]} input
-  {pass_out[*]} output
-}
+source $::env(FLOW_SCRIPTS)/port_registers.tcl
 
 proc late_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
-proc clk_register_pins {cells} {
-  set pins {}
-  foreach cell $cells {
-    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-      set pin [get_pins -of_objects $cell -filter "is_clock == 1"]
-      if {[llength $pin] == 1 && [lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] >= 0} {
-        lappend pins $pin
-      }
-    }
-  }
-  return $pins
-}
-
-set port_pins {}
-foreach {patterns direction} $port_interfaces {
-  set ports [get_ports $patterns]
-  if {$direction eq "input"} {
-    set cells [get_fanout -from $ports -endpoints_only -flat -only_cells]
-  } else {
-    set cells [get_fanin -to $ports -startpoints_only -flat -only_cells]
-  }
-  lappend port_pins {*}[clk_register_pins $cells]
-}
-set port_pins [lsort -unique $port_pins]
+set port_pins [port_register_pins]
 set all_pins [clk_register_pins [all_registers -clock clk -cells]]
 
 # The edits are made in the database, because insert_buffer stops with EST-0104 once a clock pin has been

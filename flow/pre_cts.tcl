@@ -13,6 +13,10 @@ detailed_placement
 
 # The tree is built on the root nets alone. Each gate drives its registers directly, so the gates are the tree's
 # sinks alongside the ungated registers, and no subtree is built below them.
+# The builder's own clustering stands. A trial with -sink_clustering_max_diameter 30 left the clock gates' leaves as
+# they were (299 clusters either way) and halved the ungated registers' leaves (64 clusters of about 23 registers
+# against 133), which took the port-register balancing of flow/port_clocks.tcl from 195 registers moved up a stage
+# to 1,257.
 set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_R -clk_nets {clk reg_clk}"
 
 # The tree builder would give the SRAMs a macro tree of their own, balanced apart from the registers, so their

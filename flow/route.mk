@@ -1,5 +1,8 @@
 include $(dir $(DESIGN_CONFIG))config.mk
 
+# clock wires estimated at the leaves' layers from the clock tree on
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics_clock.tcl
+
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

@@ -24,6 +24,7 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
+set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry name root
   set pin [[$block findInst $name] findITerm clk]
@@ -44,6 +45,26 @@ foreach entry $::sram_clock_pins {
   if {$leaf eq "NULL"} {
     utl::error FLW 913 "No ungated leaf of $root for $name."
   }
-  $pin connect $leaf
-  utl::info FLW 914 "$name clocked from [$leaf getName], [ord::dbu_to_microns [lindex $candidate 0]] um away."
+  # The nearest ungated leaf lay up to 50 um from an SRAM's pin, and that wire took the leaf's pins to 64 to 135 ps
+  # at TT routed in run 13, which the timing ECO then split onto driver copies hung on the tree's branch nets. Each
+  # SRAM gets that copy here instead, before timing repair and routing: a copy of the leaf's driver, fed from the
+  # leaf's own input net so that it stands at the leaf's depth, placed beside the SRAM's pin and driving it alone.
+  set driver [[$leaf getFirstOutput] getInst]
+  set copy [odb::dbInst_create $block [$driver getMaster] "sram_clock_$index"]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set net [odb::dbNet_create $block "sram_clock_net_$index"]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  $pin connect $net
+  set sram_box [[$block findInst $name] getBBox]
+  # beside the edge that holds the pin, since mirrored SRAMs have their pins on the right
+  if {$x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+    set copy_x [expr {[$sram_box xMin] - [ord::microns_to_dbu 3.0]}]
+  } else {
+    set copy_x [expr {[$sram_box xMax] + [ord::microns_to_dbu 1.0]}]
+  }
+  $copy setLocation $copy_x $y
+  $copy setPlacementStatus PLACED
+  incr index
+  utl::info FLW 914 "$name clocked by a copy of [$driver getName], whose leaf is [ord::dbu_to_microns [lindex $candidate 0]] um away."
 }

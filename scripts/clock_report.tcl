@@ -12,7 +12,12 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 
 set corner $::env(CORNERS)
+# Port registers within 30 ps of the mean arrival; the flow's own check after its last stage holds them to 25 ps
+# (CLOCK_PORT_LIMIT), so that a build that routes differently stays inside 30.
 set limit 30.0
+if {[info exists ::env(CLOCK_PORT_LIMIT)] && $::env(CLOCK_PORT_LIMIT) ne ""} {
+  set limit $::env(CLOCK_PORT_LIMIT)
+}
 set failures 0
 
 proc fail {message} {
@@ -102,6 +107,64 @@ foreach {name clock direction patterns} $interfaces {
     $corner $name [llength $offsets] $first $last [expr {$last - $first}] $verdict]
   if {$worst > $limit} {
     fail "$name has a register [format %.1f $worst] ps from the mean arrival of $clock at $corner"
+  }
+}
+
+# Clock-pin slew at TT (CLOCK_SLEW_LIMIT): the clock pins of registers, clock gates and SRAMs on clock nets. The
+# tree's own buffer inputs are not clock pins.
+if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne "" && $corner eq "typical"} {
+  set slew_limit $::env(CLOCK_SLEW_LIMIT)
+  set count 0
+  set over 0
+  set worst 0.0
+  set worst_pin ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF|ICG|fakeram)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || $pin eq "NULL"} {
+        fail "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      incr count
+      if {$slew > $slew_limit} {
+        incr over
+        puts [format "clock pin over %.0f ps: %s %.1f ps" $slew_limit [get_full_name $pin] $slew]
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  puts [format "%-6s clock pins %6d  worst slew %5.1f ps at %s  over %.0f ps: %d  %s" $corner $count $worst \
+    $worst_pin $slew_limit $over [expr {$over ? "FAIL" : "pass"}]]
+  if {$count == 0} {
+    fail "no clock pin of a register, clock gate or SRAM found"
+  } elseif {$over} {
+    fail "$over clock pins over $slew_limit ps at TT, the worst [format %.1f $worst] ps at $worst_pin"
+  }
+}
+
+# Setup at the slow corner and hold at the fast one on the flow's extraction (CLOCK_TIMING=1): a negative slack
+# here is a known miss, and the flow stops on it rather than hand the database to sign-off.
+if {[info exists ::env(CLOCK_TIMING)] && $::env(CLOCK_TIMING) eq "1"} {
+  set checks [dict create slow {max setup} fast {min hold}]
+  if {[dict exists $checks $corner]} {
+    lassign [dict get $checks $corner] delay kind
+    set slack [sta::worst_slack_cmd $delay]
+    # the timer's own unit is the second
+    set slack_ps [expr {$slack * 1e12}]
+    puts [format "%-6s worst %s slack %+6.1f ps  %s" $corner $kind $slack_ps [expr {$slack_ps < 0 ? "FAIL" : "pass"}]]
+    if {$slack_ps < 0} {
+      fail "$kind slack [format %+.1f $slack_ps] ps at $corner on the flow's extraction"
+    }
   }
 }
 

@@ -31,6 +31,17 @@ by the committed flow (run record 13). The ECO revision's layout was built on it
 of ddcc87f and finished by the launch flop stage of fd5ac37; its stamp was written by hand after the stamp's name was
 shortened (run record 14). `signoff/pending` holds no row.
 
+A later build of release 1.0's flow inputs (commit be7ce87) from an empty `build/`, run as `make signoff` on a clean
+checkout on a machine of the same kind, does not pass: both revisions fail sign-off's clocks check, with five register
+clock pins of the base over 60 ps at TT (64.2 ps at most, behind one `ICGx8DC_ASAP7_75t_R` copy of a lookahead clock
+gate), and `make signoff` ended with exit status 2 after 2 h 59 min. The same build had `host_rd_in` and `host_rd_out`
+registers up to 43.1 ps from the mean clock arrival in `scripts/clock_report.tcl` (30 ps allowed), `clk` skew of
+68.9, 62.1 and 56.6 ps at SS, TT and FF (run 13: 58.8, 44.3 and 43.4 ps), hold of +5.15 ps in the base and +1.44 ps
+in the ECO revision, and setup of +2.90 and +2.88 ps. Release 1.0 therefore stands on run 13's database alone, and
+its flow does not close the block on every build. The flow of release 1.0.1 makes the clock-gate copies and the SRAM
+clock drivers so that no clock net is split after routing, holds clock pins, port registers and hold to margins
+inside sign-off's limits, and stops on a miss before sign-off (plan, timing budgets).
+
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
 | setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +2.61 ps at the worst of both modes and three corners (run 11: -33.2 ps; run 10: -108.1 ps) | +2.94 ps | run 14, sign-off slack check |
