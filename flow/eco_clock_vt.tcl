@@ -75,6 +75,42 @@ foreach cell [get_cells -quiet port_clock_*] {
   utl::info FLW 1132 "[get_full_name $pin]: [format %.1f $slew] ps at TT, behind [get_full_name $driver]."
 }
 
+# Port registers: the flow's check holds each within 25 ps of the mean arrival of clk at SS, TT and FF on this
+# extraction, and the corners' offsets lie within about 1 ps of each other (a clean build of release 1.0: 42.2, 43.1 and
+# 41.5 ps). The tree balanced them on estimated wires (flow/port_clocks.tcl), and routing moves some a few ps. A port
+# register more than 18 ps after the mean at TT gets an SLVT driver on its leaf, which keeps the pins and wires and
+# takes the leaf's registers a few ps earlier. An early one has no such swap: the check after the polish stops the
+# build on it, and it is named here.
+source $::env(FLOW_SCRIPTS)/port_registers.tcl
+proc mid_arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+set all_arrivals [lmap pin [clk_register_pins [all_registers -clock clk -cells]] {mid_arrival $pin}]
+set mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+set port_late 0
+foreach pin [port_register_pins] {
+  set offset [expr {[mid_arrival $pin] - $mean}]
+  if {$offset < -18.0} {
+    utl::warn FLW 1136 "Port register [get_full_name $pin] is [format %.1f [expr {-$offset}]] ps before the mean at TT."
+    continue
+  }
+  if {$offset <= 18.0} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {[regexp {^BUFx[0-9]+_ASAP7_75t_[RL]$} $master]} {
+    dict set drivers [get_full_name $cell] [regsub {_[RL]$} $master _SL]
+    incr port_late
+    utl::info FLW 1137 "Port register [get_full_name $pin]: [format %+.1f $offset] ps at TT, leaf [get_full_name $cell]."
+  } else {
+    utl::warn FLW 1138 "Port register [get_full_name $pin] is [format %.1f $offset] ps after the mean at TT\
+      behind $master, which has no SLVT swap here."
+  }
+}
+utl::info FLW 1139 "Mean clk arrival [format %.1f $mean] ps at TT; $port_late late port registers get an SLVT leaf."
+
 set out [open $::env(RESULTS_DIR)/7_eco_clock_swaps.txt w]
 dict for {cell master} $drivers {
   puts $out [list $cell $master]

@@ -16,6 +16,7 @@ if {[env_var_equals ECO_ROUTE_ALL 1]} {
   }
   utl::info FLW 993 "$unwired nets lose their wires and are routed again from their guides."
 }
+source $::env(FLOW_SCRIPTS)/unwire_blocked_pins.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/7_eco_maze.log \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {

@@ -15,6 +15,7 @@ if {[env_var_equals ECO_ROUTE_ALL 1]} {
   }
   utl::info FLW 1118 "$unwired nets lose their wires and are routed again from their guides."
 }
+source $::env(FLOW_SCRIPTS)/unwire_blocked_pins.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/7_eco_maze.log \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 if {![design_is_routed]} {

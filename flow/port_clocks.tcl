@@ -1,13 +1,17 @@
 source $::env(FLOW_SCRIPTS)/location_groups.tcl
 
 # Port registers are held within 30 ps of the mean clock arrival at every corner, and the flow's check of the final
-# database holds them to 25 ps. The slow corner spreads the most, so each register further than 20 ps from the mean
-# there is moved, a step a round: a late one onto a lighter branch, an early one behind one more delay buffer on its
-# clock net. Routing moved one register by 7 ps past its placement estimate in run 10. A limit of 15 ps did not
+# database holds them to 25 ps. The slow corner spreads the most, so each register further than 20 ps after the mean
+# there, or 12 ps before it, is moved, a step a round: a late one onto a lighter branch, an early one behind one more
+# delay buffer on its clock net. From this estimate to the routed extraction, a clean build's earliest port register
+# moved 8.8 ps earlier (-19.1 to -27.9 ps at SS, a pass_in register) and its latest 2.9 ps later (+22.3 to +25.2 ps);
+# a delay buffer moves only the registers behind it, so the early side takes the tighter limit. Late registers that
+# routing leaves over the check's limit get an SLVT leaf driver after routing (flow/eco_clock_vt.tcl). Routing moved one register by 7 ps past its placement estimate in run 10. A limit of 15 ps did not
 # settle: in eight rounds it moved 1,257 to 2,110 registers up a stage, whose loads made the branches above them late,
 # and ended with registers 22 to 31 ps late. The routed tree is held by the check instead, and no clock net is split
 # onto a branch after routing any more, which took a clean build's host read registers 42 ps late.
 set port_limit 20.0
+set early_limit 12.0
 source $::env(FLOW_SCRIPTS)/port_registers.tcl
 
 proc late_arrival {pin} {
@@ -33,7 +37,7 @@ foreach round {1 2 3 4 5 6 7 8} {
   set late {}
   foreach pin $port_pins {
     set offset [expr {[late_arrival $pin] - $mean}]
-    if {$offset < -$port_limit} {
+    if {$offset < -$early_limit} {
       set iterm [sta::sta_to_db_pin $pin]
       dict lappend early [$iterm getNet] $iterm
     } elseif {$offset > $port_limit} {
