@@ -78,9 +78,9 @@ foreach cell [get_cells -quiet port_clock_*] {
 # Port registers: the flow's check holds each within 25 ps of the mean arrival of clk at SS, TT and FF on this
 # extraction, and the corners' offsets lie within about 1 ps of each other (a clean build of release 1.0: 42.2, 43.1 and
 # 41.5 ps). The tree balanced them on estimated wires (flow/port_clocks.tcl), and routing moves some a few ps. A port
-# register more than 18 ps after the mean at TT gets an SLVT driver on its leaf, which keeps the pins and wires and
-# takes the leaf's registers a few ps earlier. An early one has no such swap: the check after the polish stops the
-# build on it, and it is named here.
+# register more than 18 ps after the mean at TT gets an SLVT driver on its leaf (a tree buffer or a clock gate), which
+# keeps the pins and wires and takes the leaf's registers a few ps earlier. An early one has no such swap: the check
+# after the polish stops the build on it, and it is named here.
 source $::env(FLOW_SCRIPTS)/port_registers.tcl
 proc mid_arrival {pin} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
@@ -100,8 +100,9 @@ foreach pin [port_register_pins] {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   set cell [get_cells -of_objects $driver]
   set master [get_property $cell ref_name]
-  if {[regexp {^BUFx[0-9]+_ASAP7_75t_[RL]$} $master]} {
-    dict set drivers [get_full_name $cell] [regsub {_[RL]$} $master _SL]
+  set swap [regsub {_[RL]$} $master _SL]
+  if {[regexp {^(BUFx[0-9]+|ICGx[0-9a-zA-Z]+)_ASAP7_75t_[RL]$} $master] && [[ord::get_db] findMaster $swap] ne "NULL"} {
+    dict set drivers [get_full_name $cell] $swap
     incr port_late
     utl::info FLW 1137 "Port register [get_full_name $pin]: [format %+.1f $offset] ps at TT, leaf [get_full_name $cell]."
   } else {
