@@ -470,13 +470,17 @@ signed off at +5.4 ps and a second build of the same flow inputs at +5.2 ps for 
 ECO revision, so routing and the later threshold-voltage swaps took up to 9 ps of it. The swaps of launch flops that
 follow are undone where hold would fall below 5 ps. A miss of the check stops the flow with an error that names it.
 
-Port registers are balanced three times. After the tree, on estimated wires at SS, each one more than 20 ps after the
-mean moves to a lighter branch and each one more than 12 ps before it gets a delay buffer, an SLVT BUFx3 that adds
-about 20.5 ps with at most eight registers behind it, so that an early register does not come out late. After global
-routing, on its parasitics, early registers get such a buffer once more: in a clean build the earliest port register
-moved from -14.6 ps at the tree to -27.9 ps on the routed extraction, and no later swap makes a register later.
-After routing, on the extraction at TT, a port register more than 18 ps after the mean gets an SLVT driver on its
-leaf, which keeps the wires. The check names any register that is left outside 25 ps and stops the flow.
+Port registers are balanced at the tree and again after routing. After the tree, on estimated wires at SS, each one
+more than 20 ps after the mean moves to a lighter branch and each one more than 20 ps before it gets a delay buffer.
+Routing moves them: in a clean build the earliest port register went from -14.6 ps on that estimate to -27.9 ps on
+the routed extraction (``pass_in``), and the latest from +17.7 to +25.2 ps (``pass_out``). The timing ECO therefore
+reads the extraction at TT and puts each port register more than 18 ps before the mean behind a delay buffer, an SLVT
+BUFx3 for at most eight registers (about 20.5 ps at SS), routed with the ECO's other changes and followed by its hold
+repair; a port register more than 18 ps after the mean then gets an SLVT driver on its leaf, which keeps the wires.
+The check names any register that is left outside 25 ps and stops the flow. Tighter limits at the tree did not
+settle: with 12 ps on the early side the rounds ran to +33.1 ps, and with a second round after legalization to
++34 ps, and the delay buffers of the early limit of 12 ps, on 810 registers, took setup after the tree from -40 to
+-90 ps.
 
 Where detailed routing of an ECO, in either revision, stops on a pin without an access point (DRT-1231), the nets of
 the pins it named lose their wires too and the changed nets are routed again, twice at most; then every net is routed

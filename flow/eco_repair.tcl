@@ -74,9 +74,10 @@ while {[gets $in line] >= 0} {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $part setNonDefaultRule [$net getNonDefaultRule]
   }
-  foreach iterm [$gate getITerms] {
+  # the copy's own output: a copy of the net's driver, or a delay buffer for early port registers
+  foreach iterm [$clone getITerms] {
     if {[$iterm isOutputSignal]} {
-      [$clone findITerm [[$iterm getMTerm] getName]] connect $part
+      $iterm connect $part
     }
   }
   set groups {}

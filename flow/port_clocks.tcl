@@ -1,30 +1,13 @@
 source $::env(FLOW_SCRIPTS)/location_groups.tcl
 
 # Port registers are held within 30 ps of the mean clock arrival at every corner, and the flow's check of the final
-# database holds them to 25 ps. The slow corner spreads the most, so each register further than port_limit after the
-# mean there, or early_limit before it, is moved, a step a round: a late one onto a lighter branch, an early one
-# behind a delay buffer on its clock net that drives at most eight such registers. The delay buffer is a BUFx3 in
-# SLVT, which adds about 20.5 ps at SS with eight registers behind it (BUFx4 in RVT: 36.5 ps), so that a register
-# just over 12 ps early comes out inside 20 ps late. With the RVT BUFx4 and one buffer for all the early registers
-# of a net, an early limit of 12 ps put 810 registers behind buffers in the first round, most of which came out over
-# 20 ps late, and the rounds ended at +33.1 ps; with 20 ps, a clean build's earliest port register went from -14.6 ps
-# here to -27.9 ps on the routed extraction (pass_in). A late limit of 15 ps did not settle either: in eight rounds it
-# moved 1,257 to 2,110 registers up a stage, whose loads made the branches above them late. A second pass after
-# legalization moved hundreds of registers again and spread them to +34 ps, so there is none.
-#
-# flow/post_cts.tcl sources the script after the tree and flow/post_global_route.tcl again on global-route
-# parasitics, early registers only, in one round; each caller may set these before it: the limits, the number of
-# rounds, the parasitics (placement or global_routing), whether late registers move, and the closing report.
-foreach {name value} {port_limit 20.0 early_limit 12.0 port_rounds 8 port_parasitics placement port_move_late 1
-  port_report 1} {
-  if {![info exists $name]} {
-    set $name $value
-  }
-}
-if {![info exists port_pass]} {
-  set port_pass 0
-}
-incr port_pass
+# database holds them to 25 ps. The slow corner spreads the most, so each register further than 20 ps from the mean
+# there is moved, a step a round: a late one onto a lighter branch, an early one behind one more delay buffer on its
+# clock net. Routing moved one register by 7 ps past its placement estimate in run 10. A limit of 15 ps did not
+# settle: in eight rounds it moved 1,257 to 2,110 registers up a stage, whose loads made the branches above them late,
+# and ended with registers 22 to 31 ps late. The routed tree is held by the check instead, and no clock net is split
+# onto a branch after routing any more, which took a clean build's host read registers 42 ps late.
+set port_limit 20.0
 source $::env(FLOW_SCRIPTS)/port_registers.tcl
 
 proc late_arrival {pin} {
@@ -37,27 +20,27 @@ set all_pins [clk_register_pins [all_registers -clock clk -cells]]
 # The edits are made in the database, because insert_buffer stops with EST-0104 once a clock pin has been
 # reconnected, and the parasitics are then estimated again for the next round.
 set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster BUFx3_ASAP7_75t_SL]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set split 0
 set raised 0
 set previous_late {}
 set delayed 0
-for {set round 1} {$round <= $port_rounds} {incr round} {
-  estimate_parasitics -$port_parasitics
+foreach round {1 2 3 4 5 6 7 8} {
+  estimate_parasitics -placement
   set arrivals [lmap pin $all_pins {late_arrival $pin}]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set early {}
   set late {}
   foreach pin $port_pins {
     set offset [expr {[late_arrival $pin] - $mean}]
-    if {$offset < -$early_limit} {
+    if {$offset < -$port_limit} {
       set iterm [sta::sta_to_db_pin $pin]
       dict lappend early [$iterm getNet] $iterm
-    } elseif {$offset > $port_limit && $port_move_late} {
+    } elseif {$offset > $port_limit} {
       lappend late [sta::sta_to_db_pin $pin]
     }
   }
-  utl::info FLW 930 "Port clock pass $port_pass round $round: mean [format %.1f $mean] ps,\
+  utl::info FLW 930 "Port clock round $round: mean [format %.1f $mean] ps,\
     [llength $late] late and [llength [concat {*}[dict values $early]]] early registers."
   if {![dict size $early] && ![llength $late]} {
     break
@@ -130,8 +113,8 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
 
   foreach move $moves {
     lassign $move original loads
-    set copy [odb::dbInst_create $block [$original getMaster] port_clock_split_${port_pass}_$split]
-    set copy_net [odb::dbNet_create $block port_clock_split_net_${port_pass}_$split]
+    set copy [odb::dbInst_create $block [$original getMaster] port_clock_split_$split]
+    set copy_net [odb::dbNet_create $block port_clock_split_net_$split]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [[$original findITerm A] getNet]
     [$copy findITerm Y] connect $copy_net
@@ -146,18 +129,11 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
     incr split
   }
 
-  set early_groups {}
   dict for {net iterms} $early {
-    for {set first 0} {$first < [llength $iterms]} {incr first 8} {
-      lappend early_groups $net [lrange $iterms $first [expr {$first + 7}]]
-    }
-  }
-  foreach {net iterms} $early_groups {
-    set buffer [odb::dbInst_create $block $delay_master port_clock_delay_${port_pass}_$delayed]
-    set delayed_net [odb::dbNet_create $block port_clock_delayed_${port_pass}_$delayed]
+    set buffer [odb::dbInst_create $block $delay_master port_clock_delay_$delayed]
+    set delayed_net [odb::dbNet_create $block port_clock_delayed_$delayed]
     $delayed_net setSigType CLOCK
-    set located [lmap iterm $iterms {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]
-    lassign [group_centre $located] x y
+    lassign [[lindex $iterms 0] getAvgXY] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
@@ -172,14 +148,9 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
 utl::info FLW 931 "$split clock buffers split and $raised registers moved up for late port registers,\
   $delayed delay buffers added."
 
-proc report_port_offsets {parasitics} {
-  estimate_parasitics -$parasitics
-  set arrivals [lmap pin [clk_register_pins [all_registers -clock clk -cells]] {late_arrival $pin}]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set offsets [lsort -real [lmap pin [port_register_pins] {expr {[late_arrival $pin] - $mean}}]]
-  utl::info FLW 932 "Port registers from [format %+.1f [lindex $offsets 0]] to [format %+.1f [lindex $offsets end]]\
-    ps about the mean at the slow corner, $parasitics parasitics."
-}
-if {$port_report} {
-  report_port_offsets $port_parasitics
-}
+estimate_parasitics -placement
+set arrivals [lmap pin $all_pins {late_arrival $pin}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set offsets [lsort -real [lmap pin $port_pins {expr {[late_arrival $pin] - $mean}}]]
+utl::info FLW 932 "Port registers from [format %+.1f [lindex $offsets 0]] to [format %+.1f [lindex $offsets end]] ps\
+  about the mean at the slow corner."

@@ -14,27 +14,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Port registers on global-route parasitics. On one tree, from its placement estimate to global routing, the pass_in
-# registers moved about 4.5 ps earlier and the earliest pass_out registers 10 ps earlier, and after routing no swap can
-# make an early register later (flow/eco_clock_vt.tcl can only speed up a late one). So each port register more than
-# 12 ps before the mean at SS here gets a delay buffer, at most eight registers to one, and the changed nets are
-# routed before the hold repair. Late registers are left to the swaps after routing. The second pass names its cells
-# apart from the tree's.
-set port_pass 1
-set port_parasitics global_routing
-set port_rounds 1
-set port_move_late 0
-set early_limit 12.0
-set port_report 0
-global_route -start_incremental
-source $::env(FLOW_SCRIPTS)/port_clocks.tcl
-source $::env(FLOW_SCRIPTS)/join_regions.tcl
-detailed_placement
-global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_port.rpt
-utl::info FLW 933 "Placement violations after the port delay buffers [check_placement -verbose]."
-report_port_offsets global_routing
-
 foreach round {1 2} {
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose

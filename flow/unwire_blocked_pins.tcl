@@ -11,25 +11,25 @@ if {[info exists ::env(ECO_ROUTE_LOGS)] && $::env(ECO_ROUTE_LOGS) ne ""} {
     close $in
     set names [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
     if {![llength $names]} {
-      utl::error FLW 1140 "$log names no pin without an access point."
+      utl::error FLW 1160 "$log names no pin without an access point."
     }
     foreach {line name} $names {
       set slash [string last / $name]
       set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
       if {$inst eq "NULL"} {
-        utl::error FLW 1141 "Pin $name of $log is not in the database."
+        utl::error FLW 1161 "Pin $name of $log is not in the database."
       }
       set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 1141 "Pin $name of $log is not in the database."
+        utl::error FLW 1161 "Pin $name of $log is not in the database."
       }
       set net [$iterm getNet]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr unwired
       }
-      utl::info FLW 1142 "Net [$net getName] of pin $name is routed again."
+      utl::info FLW 1162 "Net [$net getName] of pin $name is routed again."
     }
   }
-  utl::info FLW 1143 "$unwired nets of pins without an access point lose their wires."
+  utl::info FLW 1163 "$unwired nets of pins without an access point lose their wires."
 }
