@@ -473,10 +473,12 @@ follow are undone where hold would fall below 5 ps. A miss of the check stops th
 Port registers are balanced at the tree and again after routing. After the tree, on estimated wires at SS, each one
 more than 20 ps after the mean moves to a lighter branch and each one more than 20 ps before it gets a delay buffer.
 Routing moves them: in a clean build the earliest port register went from -14.6 ps on that estimate to -27.9 ps on
-the routed extraction (``pass_in``), and the latest from +17.7 to +25.2 ps (``pass_out``). The timing ECO therefore
-reads the extraction at TT and puts each port register more than 18 ps before the mean behind a delay buffer, an SLVT
-BUFx3 for at most eight registers (about 20.5 ps at SS), routed with the ECO's other changes and followed by its hold
-repair; a port register more than 18 ps after the mean then gets an SLVT driver on its leaf, which keeps the wires.
+the routed extraction (``pass_in``), and the latest from +17.7 to +25.2 ps (``pass_out``). Early registers sit on
+leaves with fewer buffers than the mean and read earliest at SS (``pass_in``: -28.1 ps at SS, -20.3 ps at TT and
+-16.2 ps at FF in one build). The timing ECO therefore reads the extraction at SS and puts each port register more
+than 16 ps before the mean behind a delay buffer, an SLVT BUFx3 for at most eight registers (about 20.5 ps at SS),
+routed with the ECO's other changes and followed by its hold repair; after routing, a port register more than 18 ps
+after the mean at TT gets an SLVT driver on its leaf, which keeps the wires.
 The check names any register that is left outside 25 ps and stops the flow. Tighter limits at the tree did not
 settle: with 12 ps on the early side the rounds ran to +33.1 ps, and with a second round after legalization to
 +34 ps, and the delay buffers of the early limit of 12 ps, on 810 registers, took setup after the tree from -40 to

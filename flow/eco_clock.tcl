@@ -162,51 +162,6 @@ proc split_net {net} {
   return $part
 }
 
-# Early port registers, on routed parasitics. The flow's check holds every port register within 25 ps of the mean
-# arrival of clk at SS, TT and FF, and no swap after routing makes a register later. In a clean build the earliest
-# port register moved from -14.6 ps on the tree's estimate to -27.9 ps on the routed extraction at SS (pass_in), and
-# the offsets of the three corners lie within about 1 ps of each other. So each port register more than 18 ps before
-# the mean here, at TT, goes behind a delay buffer on its clock net, an SLVT BUFx3 for at most eight registers (about
-# 20.5 ps at SS and 14 ps at TT on estimated wires), placed at their centre; flow/eco_repair.tcl applies it as it
-# applies the splits, and repairs hold after it. Taken before the splits, which estimate every net.
-source $::env(FLOW_SCRIPTS)/port_registers.tcl
-proc mid_arrival {pin} {
-  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
-}
-set all_arrivals [lmap pin [clk_register_pins [all_registers -clock clk -cells]] {mid_arrival $pin}]
-set mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
-set early_ports [dict create]
-set port_offsets {}
-foreach pin [port_register_pins] {
-  set offset [expr {[mid_arrival $pin] - $mean}]
-  lappend port_offsets $offset
-  if {$offset < -18.0} {
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend early_ports [[$iterm getNet] getName] $iterm
-  }
-}
-set port_offsets [lsort -real $port_offsets]
-utl::info FLW 1164 [format "Port registers from %+.1f to %+.1f ps about the mean clk arrival (%.1f ps) at TT, routed." \
-  [lindex $port_offsets 0] [lindex $port_offsets end] $mean]
-set port_delays {}
-set delay_master BUFx3_ASAP7_75t_SL
-dict for {net_name iterms} $early_ports {
-  set net [$block findNet $net_name]
-  set driver [driver_iterm $net]
-  for {set first 0} {$first < [llength $iterms]} {incr first 8} {
-    set group [lrange $iterms $first [expr {$first + 7}]]
-    set located [lmap iterm $group {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]
-    lassign [group_centre $located] x y
-    set index [llength $port_delays]
-    set pins [lmap iterm $group {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-    lappend port_delays [list port_delay_eco$index $delay_master [[$driver getInst] getName] $net_name \
-      port_delay_eco_net$index $x $y $pins [list A $net_name]]
-    utl::info FLW 1165 "[llength $group] early port registers on $net_name go behind port_delay_eco$index."
-  }
-}
-utl::info FLW 1166 "[llength $port_delays] delay buffers for [llength [concat {*}[dict values $early_ports]]] early\
-  port registers."
-
 # clock nets with a sink over the limit, on routed parasitics
 set candidates {}
 foreach net [$block getNets] {
@@ -263,9 +218,8 @@ if {[llength $pending]} {
 
 # one line a copy, in the order made: name, master, original, its net, new net, location, moved pins, inputs
 set out [open $::env(RESULTS_DIR)/7_eco_clock_splits.txt w]
-foreach split [concat $port_delays $::splits] {
+foreach split $::splits {
   puts $out $split
 }
 close $out
-utl::info FLW 1104 "[llength $::splits] driver copies and [llength $port_delays] port delay buffers written to\
-  7_eco_clock_splits.txt."
+utl::info FLW 1104 "[llength $::splits] driver copies written to 7_eco_clock_splits.txt."

@@ -76,12 +76,11 @@ foreach cell [get_cells -quiet port_clock_*] {
 }
 
 # Port registers: the flow's check holds each within 25 ps of the mean arrival of clk at SS, TT and FF on this
-# extraction, and the corners' offsets lie within about 1 ps of each other (a clean build of release 1.0: 42.2, 43.1 and
-# 41.5 ps). The tree balanced them on estimated wires (flow/port_clocks.tcl), and routing moves some a few ps. A port
+# extraction. The late ones read about alike at the three corners (a clean build of release 1.0: 42.2, 43.1 and 41.5
+# ps); early ones read earliest at SS and went behind delay buffers in the timing ECO (flow/eco_port_delays.tcl). A port
 # register more than 18 ps after the mean at TT gets an SLVT driver on its leaf (a tree buffer or a clock gate), which
-# keeps the pins and wires and takes the leaf's registers a few ps earlier. Early ones went behind delay buffers in
-# the timing ECO (flow/eco_clock.tcl); one still more than 18 ps early is named here, and the check after the polish
-# stops the build on it if it is outside 25 ps.
+# keeps the pins and wires and takes the leaf's registers a few ps earlier. One still more than 18 ps early at TT is
+# named here, and the check after the polish stops the build on any register outside 25 ps.
 source $::env(FLOW_SCRIPTS)/port_registers.tcl
 proc mid_arrival {pin} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}

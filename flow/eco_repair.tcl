@@ -50,59 +50,62 @@ remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-# clock splits chosen at TT by flow/eco_clock.tcl
-set in [open $::env(RESULTS_DIR)/7_eco_clock_splits.txt]
+# delay buffers for early port registers chosen at SS by flow/eco_port_delays.tcl, then the clock splits chosen at
+# TT by flow/eco_clock.tcl, in one format
 set splits 0
-while {[gets $in line] >= 0} {
-  lassign $line name master original net_name part_name x y pins inputs
-  set gate [$block findInst $original]
-  set net [$block findNet $net_name]
-  if {$gate eq "NULL" || $net eq "NULL"} {
-    utl::error FLW 1110 "Clock split $name does not fit the database."
-  }
-  set clone [odb::dbInst_create $block [$db findMaster $master] $name]
-  foreach {pin input_name} $inputs {
-    set input [$block findNet $input_name]
-    if {$input eq "NULL"} {
-      utl::error FLW 1117 "Net $input_name of clock split $name is not in the database."
+foreach list_file {7_eco_port_delays.txt 7_eco_clock_splits.txt} {
+  set in [open $::env(RESULTS_DIR)/$list_file]
+  while {[gets $in line] >= 0} {
+    lassign $line name master original net_name part_name x y pins inputs
+    set gate [$block findInst $original]
+    set net [$block findNet $net_name]
+    if {$gate eq "NULL" || $net eq "NULL"} {
+      utl::error FLW 1110 "Clock split $name does not fit the database."
     }
-    [$clone findITerm $pin] connect $input
-    dict set touched $input_name 1
-  }
-  set part [odb::dbNet_create $block $part_name]
-  $part setSigType CLOCK
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $part setNonDefaultRule [$net getNonDefaultRule]
-  }
-  # the copy's own output: a copy of the net's driver, or a delay buffer for early port registers
-  foreach iterm [$clone getITerms] {
-    if {[$iterm isOutputSignal]} {
+    set clone [odb::dbInst_create $block [$db findMaster $master] $name]
+    foreach {pin input_name} $inputs {
+      set input [$block findNet $input_name]
+      if {$input eq "NULL"} {
+        utl::error FLW 1117 "Net $input_name of clock split $name is not in the database."
+      }
+      [$clone findITerm $pin] connect $input
+      dict set touched $input_name 1
+    }
+    set part [odb::dbNet_create $block $part_name]
+    $part setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $part setNonDefaultRule [$net getNonDefaultRule]
+    }
+    # the copy's own output: a copy of the net's driver, or a delay buffer for early port registers
+    foreach iterm [$clone getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $part
+      }
+    }
+    set groups {}
+    foreach pin $pins {
+      lassign $pin inst_name pin_name
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      if {[$iterm getNet] ne $net} {
+        utl::error FLW 1111 "$inst_name/$pin_name is not on [$net getName]."
+      }
+      $iterm disconnect
       $iterm connect $part
+      lappend groups [[$iterm getInst] getGroup]
     }
-  }
-  set groups {}
-  foreach pin $pins {
-    lassign $pin inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    if {[$iterm getNet] ne $net} {
-      utl::error FLW 1111 "$inst_name/$pin_name is not on [$net getName]."
+    # a copy joins the region of its sinks when they all share one
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+      [lindex $groups 0] addInst $clone
     }
-    $iterm disconnect
-    $iterm connect $part
-    lappend groups [[$iterm getInst] getGroup]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    dict set touched [$net getName] 1
+    dict set touched [$part getName] 1
+    incr splits
   }
-  # a copy joins the region of its sinks when they all share one
-  set groups [lsort -unique $groups]
-  if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
-    [lindex $groups 0] addInst $clone
-  }
-  $clone setLocation $x $y
-  $clone setPlacementStatus PLACED
-  dict set touched [$net getName] 1
-  dict set touched [$part getName] 1
-  incr splits
+  close $in
 }
-close $in
 
 # The splits leave the estimator with nets it has not seen, which the repairs refuse (EST-0104), so every net is
 # read again and the touched ones are estimated. The split nets' routed values name pins that have left them.
@@ -112,7 +115,7 @@ unsuppress_message STA 1651
 foreach name [dict keys $touched] {
   est::estimate_parasitic_net [sta::find_net $name]
 }
-utl::info FLW 1112 "$splits clock driver copies added."
+utl::info FLW 1112 "$splits clock driver copies and port delay buffers added."
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

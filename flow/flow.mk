@@ -51,7 +51,7 @@ CTS_INPUTS = $(addprefix $(FLOW_DIR)/,route.mk pre_cts.tcl clone_clock_gates.tcl
 ROUTE_INPUTS = $(addprefix $(FLOW_DIR)/,route.mk pre_global_route.tcl post_global_route.tcl design_rules.tcl join_regions.tcl)
 FINAL_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/final_report.tcl
 SWAP_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/eco_apply.tcl
-ECO_INPUTS = $(FLOW_DIR)/route.mk $(addprefix $(FLOW_DIR)/,eco_clock.tcl eco_repair.tcl eco_route.tcl unwire_blocked_pins.tcl eco_final.tcl \
+ECO_INPUTS = $(FLOW_DIR)/route.mk $(addprefix $(FLOW_DIR)/,eco_port_delays.tcl port_registers.tcl eco_clock.tcl eco_repair.tcl eco_route.tcl unwire_blocked_pins.tcl eco_final.tcl \
 	location_groups.tcl join_regions.tcl pre_global_route.tcl)
 POLISH_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco_clock_vt.tcl $(FLOW_DIR)/port_registers.tcl $(FLOW_DIR)/eco_polish.tcl $(FLOW_DIR)/eco_polish_apply.tcl $(FLOW_DIR)/final_report.tcl \
 	$(PROJECT_DIR)/scripts/clock_report.tcl
@@ -135,6 +135,7 @@ $(SWAP_STAMP): | $(FINAL_STAMP)
 
 $(REPAIR_STAMP): | $(SWAP_STAMP)
 	rm -f $(STAMPS)/eco-* $(STAMPS)/polish-* $(LOGS)/7_eco_route*.log
+	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_port_delays.tcl RUN_LOG_NAME_STEM=7_eco_port_delays CORNERS=slow
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=7_eco_clock CORNERS=typical
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=7_eco_repair
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route || { \
