@@ -173,3 +173,96 @@ The tree is therefore built as in build A (20 ps either side), and the margin is
   It was run on the floorplan database with a log naming one pin (the scan-enable net found), one naming a pin that
   is not in the database (FLW-1161) and one naming none (FLW-1160).
 - ``flow/eco_polish_apply.tcl`` prints no slack; the check that follows reads each corner in a session of its own.
+
+Second build (build B)
+----------------------
+
+A new checkout, with an empty ``build/`` on a new machine of the same kind: ``make place`` on the placement inputs
+of e2c4fbd (unchanged since be7ce87, place stamp ``place-58ecddc571a7231f``) in 17 minutes, then the two trials above
+at the tree, then ``make final`` on 2e022d5, whose tree is build A's (20 ps either side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - clock tree
+     - 7 min
+     - 18 port branch splits, 198 registers moved up, 32 delay buffers; port registers -19.7 to +22.3 ps about the
+       mean at SS on estimated wires; -40.4 ps setup, -4.5 ps hold after its repair (build A: the same)
+   * - global route
+     - 10 min
+     - -59.7 ps setup, +10.0 ps hold (build A: the same)
+   * - detailed route
+     - 33 min
+     - 34,338 violations after the first pass, 0 at the end, 34.3 GB at its peak, 14 threads (build A: 1 h 20 min on
+       another machine)
+   * - timing ECO, port delays judged at TT
+     - 
+     - port registers -20.2 to +18.3 ps at TT, routed; 16 delay buffers for 74 registers; 2 clock splits; 55 setup
+       and 453 hold buffers (estimate +2.6 ps setup, +15.0 ps hold)
+   * - ECO routing
+     - 8 + 21 + 19 min
+     - the changed nets stopped on DRT-1231 at ``u_rebuild.work_first[0][67]``, pin SE, while finding access points;
+       with its scan-enable net unwired, the second try stopped in its third pass on ``u_decoder.u_control.stage[7]``,
+       pin SE (the pin of run 12's second trial); with both nets unwired the third try ended with 0 violations
+   * - polish and ``make check-clocks``
+     - 
+     - one late port register's leaf to SLVT; FAIL at SS: ``pass_in`` -28.1 to -6.6 ps and ``pass_out`` -25.0 to
+       +13.0 ps about the mean; TT and FF pass (``pass_in`` -20.3 and -16.2 ps at worst); clock pins at most 48.9 ps
+       at TT; setup +3.6 ps at SS, hold +2.4 ps at FF
+
+The early port registers read earliest at SS, 7.8 ps further than at TT, so a limit judged at TT left them outside.
+Commit ae111b2 judges them at SS (``flow/eco_port_delays.tcl``, 16 ps) and the timing ECO was run again from the
+swapped database: port registers -27.1 to +20.4 ps about the mean at SS, routed; 119 delay buffers for 767 registers;
+55 setup and 471 hold buffers (estimate +2.6 ps setup, +15.0 ps hold). The timing ECO from the swapped database to
+the check took 56 minutes: 1 minute for the port delays, 1 for the clock splits, 4 for the repair, 8 + 16 + 18 for
+routing (the same two pins as before stopped the first two tries, and the third ended with 0 violations), 2 for the
+final stage, 4 for the polish (no clock or port swap) and 2.5 for the check, which passed:
+
+.. code-block:: text
+
+   slow    pass_in      registers   576  from mean  -19.8 to   +2.5 ps  spread  22.3 ps  pass
+   slow    pass_out     registers   576  from mean  -16.6 to  +12.4 ps  spread  29.0 ps  pass
+   slow    host_wr_in   registers  1056  from mean  -12.8 to  +19.6 ps  spread  32.4 ps  pass
+   slow    worst setup slack   +2.6 ps  pass
+   typical clock pins  15785  worst slew  48.9 ps at u_decoder.u_output.u_out_gate.u_cell_clone32/CLK  over 55 ps: 0  pass
+   fast    worst hold slack   +2.5 ps  pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 13
+     - clean build of be7ce87
+     - build B (ae111b2), flow's extraction
+   * - setup at SS (ps)
+     - +2.61
+     - +2.90
+     - +2.6
+   * - hold at FF (ps)
+     - +5.42
+     - +5.15
+     - +2.5
+   * - clock pins at TT, worst (ps)
+     - 51.7 (registers); 60.6 (clock-gate copies)
+     - 64.2
+     - 48.9, registers, clock gates and SRAMs
+   * - ``clk`` skew at SS / TT / FF (ps)
+     - 58.8 / 44.3 / 43.4
+     - 68.9 / 62.1 / 56.6
+     - 56.6 / 53.0 / 50.2
+   * - port registers from the mean, worst (ps)
+     - 26.7 (SS)
+     - 43.1 (TT)
+     - 19.8 (SS), 17.7 (TT), 18.6 (FF)
+   * - SLVT share, utilization after routing
+     - 24.4%, 53.0%
+     - 24.4%, 53.0%
+     - 23.9%, 53.4% (83,177 cells)
+
+Hold came out at +2.5 ps at FF against the repair's 15 ps on estimated wires, the least of the three builds: the
+routing of about 4,000 changed nets took 12.5 ps of it.
+
+The routed picture is ``15_routed.png``.
