@@ -265,4 +265,36 @@ final stage, 4 for the polish (no clock or port swap) and 2.5 for the check, whi
 Hold came out at +2.5 ps at FF against the repair's 15 ps on estimated wires, the least of the three builds: the
 routing of about 4,000 changed nets took 12.5 ps of it.
 
-The routed picture is ``15_routed.png``.
+The floorplan check on the final database passed (53.4% used, 83,177 cells, 23.9% SLVT). The routed picture is
+``15_routed.png``.
+
+Sign-off of build B
+-------------------
+
+``signoff run signoff/mcl_lane.toml -j 14`` on the base revision, without ``--record``, took 33 minutes:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 755 s
+           fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (145.97, 112.15) in mcl_lane; stock blocks have none
+           note: the deck ran on 72 of the die's 357 windows; --seed draws others
+   PASS  clocks       16 of 16 items passed, 1951 s
+   SIGNOFF FAIL mcl_lane (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, slack (setup +6.0 ps, hold +2.5 ps), clocks, electrical, lvs, ir (70.9 mW), routing and
+gatesim among them. The marker lies on the
+clock-gate copy ``u_rebuild.g_tables[0].u_table_gate.u_cell_clone27`` (``ICGx8DC_ASAP7_75t_R``), read from the
+database by location; which nets' cuts meet there was not read. The detailed router reported no violation, and the
+deck draws 72 of 357 windows, so other markers of the kind may lie outside them. The ECO revision's layout was not
+built on this database, and no ``runs/signoff.csv`` row was recorded.
+
+Open after this run
+-------------------
+
+- The V1.S.2 marker: find the nets whose cuts meet, route them again in a scripted stage on the routed database, and
+  run drc on every window (``--seed``) before sign-off.
+- Hold at +2.5 ps at FF: routing the timing ECO's changed nets took 12.5 ps of the repair's 15 ps.
+- The ECO routing's DRT-1231 stops at two scan-enable pins repeat from build to build; the tries cost about
+  25 minutes.
+- The ECO revision's layout and sign-off, a second build from an empty ``build/``, the renewed record, the hand-off
+  views and the tag of release 1.0.1.

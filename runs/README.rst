@@ -157,3 +157,12 @@ that of global routing from run 07 on.
      - 0
      - 12,099
      - 82,105
+   * - `15 <15_margins.rst>`_
+     - GDS from an empty ``build/`` (build B), base revision SIGNOFF FAIL on one drc marker
+     - +6.0
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 12,217
+     - 83,177

@@ -42,6 +42,17 @@ its flow does not close the block on every build. The flow of release 1.0.1 make
 clock drivers so that no clock net is split after routing, holds clock pins, port registers and hold to margins
 inside sign-off's limits, and stops on a miss before sign-off (plan, timing budgets).
 
+Release 1.0.1 is not yet tagged. Two builds of its flow from an empty `build/` have run (run record 15). The first
+(commit e2c4fbd) stopped at the flow's own check with port registers 27.9 ps early (`pass_in`) and 25.2 ps late
+(`pass_out`) at SS. The second reached the check on commit ae111b2, after early port registers were put behind delay
+buffers on the routed extraction at SS, and passed it: every port register within 19.8 ps of the mean at SS, TT and
+FF, clock pins at most 48.9 ps at TT, setup +2.6 ps at SS and hold +2.5 ps at FF on the flow's extraction. Its
+base revision's sign-off run (`signoff run signoff/mcl_lane.toml -j 14`, without `--record`, 33 minutes) ended in
+SIGNOFF FAIL on one check: 28 checks passed, clocks, slack (setup +6.0 ps, hold +2.5 ps), electrical, lvs, ir and
+routing among them, and drc failed on one V1.S.2 marker (corner-to-corner spacing of two V1 cuts) at (145.97, 112.15) um, on the clock-gate copy
+`u_rebuild.g_tables[0].u_table_gate.u_cell_clone27`, in the 72 of 357 windows that the deck drew. The ECO revision's
+layout of that build was not made.
+
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
 | setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +2.61 ps at the worst of both modes and three corners (run 11: -33.2 ps; run 10: -108.1 ps) | +2.94 ps | run 14, sign-off slack check |
@@ -108,18 +119,33 @@ layout took 4 min for synthesis, 15 min for the patch and repair, 22 min for a r
 stopped on DRT-1231, 1 h 55 min to route every net from its guide on eight threads (31 GB), 12 min for the report,
 extraction, gate swaps and GDS, and 8 min for the launch flop stage; both sign-off runs side by side took 88 minutes.
 `make signoff` builds the ECO layout before the sign-off runs start, since its routing beside the base's sign-off run
-left the machine 0.4 GB free.
+left the machine 0.4 GB free. On the machine of run record 15 the base's flow took 17 minutes through placement,
+7 for the clock tree, 10 for global routing, 33 for detailed routing (34 GB), 5 for the final stage, 3 for the
+threshold-voltage swaps and 56 for the timing ECO to the flow's check, of which 42 were three tries at routing the
+changed nets (the first two stopped on DRT-1231, each on a scan-enable pin, and the nets of the named pins were
+unwired for the next try).
 
 ## Open items
 
+- Release 1.0.1 is open: the second build of run record 15 passed the flow's check on the base revision, and its
+  sign-off run failed drc on one V1.S.2 marker at a clock-gate copy, which no flow stage finds or mends yet. The ECO
+  revision's layout, two passing builds from an empty `build/`, the renewed `runs/signoff.csv`, the hand-off views
+  and the tag are still to come.
+- Hold in that build is +2.5 ps at FF on the flow's extraction, against the 15 ps that the timing ECO repairs to on
+  estimated wires; routing some 4,000 changed nets took 12.5 ps of it, so the margin against the spread between
+  builds is small.
+- The timing ECO's routing of the changed nets stops on DRT-1231 at two scan-enable pins
+  (`u_rebuild.work_first[0][67]` and `u_decoder.u_control.stage[7]`) before a third try passes, which costs about
+  25 minutes a build.
 - Margins are small: +2.61 ps setup and +5.42 ps hold in the base, +2.94 ps and +6.44 ps in the ECO revision. The
   decode loops' registers lack the flow's extra setup uncertainty that the lookahead's have.
 - The stamp of run 14's ECO layout was written by hand under the shortened stamp name rather than routing the ECO
   again; a rebuild from an empty `build/` routes it again, and, since detailed routing does not repeat exactly, gives
   a database that needs its own sign-off run (run record 14).
-- The flow's extraction reads three clock-gate copies' clock pins of the base at 60.3 to 60.6 ps at TT, behind two
-  tree leaves that took those copies in the timing ECO without being judged again; sign-off judges register clock
-  pins only (run record 13).
+- In run 13's database, the flow's extraction reads three clock-gate copies' clock pins of the base at 60.3 to 60.6
+  ps at TT, behind two tree leaves that took those copies in the timing ECO without being judged again; sign-off
+  judges register clock pins only (run record 13). The flow now judges those leaves and every clock pin (run record
+  15).
 - Surviving mutants (base 27 and 106, ECO 98 and 106) are listed with the reason that no output changes
   (doc/verification.rst).
 - The design has about 67,000 synthesized cells against the estimate of 50,000, at the smallest planned
