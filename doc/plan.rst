@@ -488,6 +488,18 @@ Where detailed routing of an ECO, in either revision, stops on a pin without an 
 the pins it named lose their wires too and the changed nets are routed again, twice at most; then every net is routed
 again from its guide, which took 1 h 16 min in a clean build.
 
+Some of the kit's cells draw V1 cuts of their own, on pins that carry M2 and in obstructions: the clock pin of the
+ICGx*DC clock gates, the scan flops and others. The router keeps the technology LEF's 18 nm from them, but the rule
+deck holds V1 corners to 23 nm where both cuts have an M2 end-cap (V1.S.2). In one build the router's access vias
+on four clock-gate clock pins sat 18.4 to 20.6 nm from the pin's own cut, and one of them failed sign-off's drc.
+After each ECO's detailed routing and fill, in either revision, a stage of its own (``flow/cut_repair.tcl`` with
+``flow/cut_spacing.tcl``) reads every router V1 cut against the cells' cuts. A pair closer than 25 nm corner to
+corner, or 18 nm face to face, has its net routed again from its guide with a V1 obstruction over the cell's cut,
+grown by 7 nm so that the router's 18 nm keep 25 nm; a pair left after that stops the flow. The 25 nm stand above
+the deck's 23 nm; the router's own diagonal pairs beside the flops' cuts, at 25.5 nm, drew no marker. This
+routing, too, can stop on DRT-1231 at a scan-enable pin that it did not touch (it did on the first try on that
+build's final database), and is then run again as the ECO's routing is.
+
 ECO revision
 ------------
 

@@ -20,7 +20,7 @@ ECO_LATE_ORFS = $(subst DESIGN_CONFIG=$(FLOW_DIR)/config.mk,DESIGN_CONFIG=$(FLOW
 # The stamp is named by the content of the ECO's inputs and by the base's own stamp: the timing ECO's where it has
 # run on the routed database, else the final stage's.
 ECO_LAYOUT_INPUTS = $(RTL_FILES) $(PROJECT_DIR)/eco/rtl.patch $(FLOW_DIR)/config.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/parasitics_clock.tcl \
-	$(addprefix $(FLOW_DIR)/,eco.mk eco_layout.tcl eco_cones.tcl eco_patch.tcl eco_layout_repair.tcl eco_layout_route.tcl unwire_blocked_pins.tcl eco_layout_polish.tcl) \
+	$(addprefix $(FLOW_DIR)/,eco.mk eco_layout.tcl eco_cones.tcl eco_patch.tcl eco_layout_repair.tcl eco_layout_route.tcl unwire_blocked_pins.tcl cut_spacing.tcl cut_repair.tcl eco_layout_polish.tcl) \
 	$(wildcard $(PROJECT_DIR)/constraints/*)
 ECO_BASE_STAMP = $(if $(wildcard $(ECO_STAMP)),$(ECO_STAMP),$(FINAL_STAMP))
 # The base's stamp enters by a digest of its name, since the name itself took the stamp's past the file system's
@@ -73,10 +73,11 @@ eco-patch:
 		ECO_BASE_CHAINS=$(ECO_BASE_REPORTS)/scan_chains.txt
 
 # detailed routing of 7_eco_patched.odb, fill, the final views and threshold-voltage swaps on setup misses; where routing only the changed nets stops on a
-# pin without an access point (DRT-1231), twice more with the nets of the pins it named, then every net from its guide
+# pin without an access point (DRT-1231), twice more with the nets of the pins it named, then every net from its guide;
+# then router V1 cuts too close to a cell's own are routed again (cut_repair in flow/flow.mk)
 ECO_LOGS = $(ECO_BUILD)/logs/asap7/mcl_lane/eco
 eco-route:
-	rm -f $(ECO_LOGS)/7_eco_route*.log
+	rm -f $(ECO_LOGS)/7_eco_route*.log $(ECO_LOGS)/7_cut_repair*.log
 	$(ECO_LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout_route.tcl RUN_LOG_NAME_STEM=7_eco_route || { \
 		grep -q 'DRT-1231' $(ECO_LOGS)/7_eco_route.log && \
 		{ $(ECO_LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout_route.tcl RUN_LOG_NAME_STEM=7_eco_route_retry \
@@ -87,6 +88,7 @@ eco-route:
 		{ grep -q 'DRT-1231' $(ECO_LOGS)/7_eco_route_retry2.log && \
 		  $(ECO_LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout_route.tcl RUN_LOG_NAME_STEM=7_eco_route_all \
 			ECO_ROUTE_ALL=1; }; }; }
+	$(call cut_repair,$(ECO_LATE_ORFS),$(ECO_RESULTS)/6_1_fill.odb,$(ECO_LOGS))
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_LATE_ORFS) do-6_report

@@ -51,7 +51,7 @@ CTS_INPUTS = $(addprefix $(FLOW_DIR)/,route.mk pre_cts.tcl clone_clock_gates.tcl
 ROUTE_INPUTS = $(addprefix $(FLOW_DIR)/,route.mk pre_global_route.tcl post_global_route.tcl design_rules.tcl join_regions.tcl)
 FINAL_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/final_report.tcl
 SWAP_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco_timing.tcl $(FLOW_DIR)/eco_apply.tcl
-ECO_INPUTS = $(FLOW_DIR)/route.mk $(addprefix $(FLOW_DIR)/,eco_port_delays.tcl port_registers.tcl eco_clock.tcl eco_repair.tcl eco_route.tcl unwire_blocked_pins.tcl eco_final.tcl \
+ECO_INPUTS = $(FLOW_DIR)/route.mk $(addprefix $(FLOW_DIR)/,eco_port_delays.tcl port_registers.tcl eco_clock.tcl eco_repair.tcl eco_route.tcl unwire_blocked_pins.tcl cut_spacing.tcl cut_repair.tcl eco_final.tcl \
 	location_groups.tcl join_regions.tcl pre_global_route.tcl)
 POLISH_INPUTS = $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco_clock_vt.tcl $(FLOW_DIR)/port_registers.tcl $(FLOW_DIR)/eco_polish.tcl $(FLOW_DIR)/eco_polish_apply.tcl $(FLOW_DIR)/final_report.tcl \
 	$(PROJECT_DIR)/scripts/clock_report.tcl
@@ -122,9 +122,20 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 	cp $(RESULTS)/6_final.spef $(RESULTS)/6_final_route.spef
 	touch $@
 
+# The V1 cut repair (flow/cut_repair.tcl) on a routed database $(2), with the ORFS call $(1) and the logs in $(3):
+# where the router stops on a pin without an access point (DRT-1231), twice more with the nets of the pins it named.
+cut_repair = $(1) run RUN_SCRIPT=$(FLOW_DIR)/cut_repair.tcl RUN_LOG_NAME_STEM=7_cut_repair CUT_DB=$(2) || { \
+		grep -q 'DRT-1231' $(3)/7_cut_repair.log && \
+		{ $(1) run RUN_SCRIPT=$(FLOW_DIR)/cut_repair.tcl RUN_LOG_NAME_STEM=7_cut_repair_retry CUT_DB=$(2) \
+			ECO_ROUTE_LOGS='$(3)/7_cut_repair.log' || \
+		{ grep -q 'DRT-1231' $(3)/7_cut_repair_retry.log && \
+		  $(1) run RUN_SCRIPT=$(FLOW_DIR)/cut_repair.tcl RUN_LOG_NAME_STEM=7_cut_repair_retry2 CUT_DB=$(2) \
+			ECO_ROUTE_LOGS='$(3)/7_cut_repair.log $(3)/7_cut_repair_retry.log'; }; }; }
+
 # timing closure on the routed database: threshold-voltage swaps in place, then clock-net splits chosen at TT,
 # slew, setup and hold repair with the changed nets routed again (where the router stops on a pin without an access
-# point, twice more with the nets of the pins it named, then every net), and the GDS
+# point, twice more with the nets of the pins it named, then every net), router V1 cuts too close to a cell's own
+# routed again (flow/cut_spacing.tcl), and the GDS
 $(SWAP_STAMP): | $(FINAL_STAMP)
 	rm -f $(STAMPS)/swap-* $(STAMPS)/eco-* $(STAMPS)/polish-*
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_timing.tcl RUN_LOG_NAME_STEM=7_eco_timing
@@ -134,7 +145,7 @@ $(SWAP_STAMP): | $(FINAL_STAMP)
 	touch $@
 
 $(REPAIR_STAMP): | $(SWAP_STAMP)
-	rm -f $(STAMPS)/eco-* $(STAMPS)/polish-* $(LOGS)/7_eco_route*.log
+	rm -f $(STAMPS)/eco-* $(STAMPS)/polish-* $(LOGS)/7_eco_route*.log $(LOGS)/7_cut_repair*.log
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_port_delays.tcl RUN_LOG_NAME_STEM=7_eco_port_delays CORNERS=slow
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=7_eco_clock CORNERS=typical
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=7_eco_repair
@@ -147,6 +158,7 @@ $(REPAIR_STAMP): | $(SWAP_STAMP)
 			ECO_ROUTE_LOGS='$(LOGS)/7_eco_route.log $(LOGS)/7_eco_route_retry.log'; } || \
 		{ grep -q 'DRT-1231' $(LOGS)/7_eco_route_retry2.log && \
 		  $(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_all ECO_ROUTE_ALL=1; }; }; }
+	$(call cut_repair,$(LATE_ORFS),$(RESULTS)/7_eco_repair.odb,$(LOGS))
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_final.tcl RUN_LOG_NAME_STEM=7_eco_final
 	cp $(RESULTS)/6_final.odb $(RESULTS)/7_eco_repaired.odb
 	cp $(RESULTS)/6_final.spef $(RESULTS)/7_eco_repaired.spef
