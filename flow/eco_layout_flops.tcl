@@ -54,6 +54,34 @@ if {$step eq "choose"} {
         [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
     }
   }
+  # Clock gates whose enable check still fails or keeps less than 5 ps at SS go to SLVT, which shortens the latch's
+  # setup. The scan enable reaches the reg_clk gates' SE pins across the 1 ns between the nearest edges of the two
+  # clocks, where an RVT ICGx8DC asks 111 ps of setup at SS: build B of run record 16 kept +3.0 ps there in the base
+  # and -0.6 ps in the ECO revision, whose tree moved the port's clk-referred arrival 3.6 ps later; the SLVT gate took
+  # the ECO revision's path to +46.7 ps. A gate whose swap takes the worst hold below its figure before the swap, or
+  # below 5 ps, is swapped back.
+  set gates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 5e-12] {
+    # an output port is no gate
+    if {[catch {get_cells -of_objects [get_property $path endpoint]} gate] || [llength $gate] != 1} {
+      continue
+    }
+    if {[regexp {^ICG.*_R$} [get_property $gate ref_name]]} {
+      lappend gates $gate
+    }
+  }
+  foreach gate [lsort -unique $gates] {
+    set master [get_property $gate ref_name]
+    regexp {^(ICG.*)_R$} $master -> stem
+    set hold [sta::worst_slack_cmd min]
+    replace_cell $gate ${stem}_SL
+    if {[sta::worst_slack_cmd min] < min($hold, 5e-12)} {
+      replace_cell $gate $master
+      utl::info FLW 1179 "[get_full_name $gate] kept at $master, for hold."
+    } else {
+      utl::info FLW 1180 "[get_full_name $gate] swapped to ${stem}_SL."
+    }
+  }
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
