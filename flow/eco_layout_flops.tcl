@@ -10,7 +10,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_FLOPS_STEP)
 set swap_file $::env(RESULTS_DIR)/7_eco_flop_swaps.txt
-set margin 2e-12
+# in the SDC's unit, ps, as find_timing_paths reads it (2e-12 here read as 2e-12 ps, no margin at all)
+set margin 2
 
 if {$step eq "choose"} {
   source_env_var_if_exists PLATFORM_TCL
@@ -59,9 +60,10 @@ if {$step eq "choose"} {
   # clocks, where an RVT ICGx8DC asks 111 ps of setup at SS: build B of run record 16 kept +3.0 ps there in the base
   # and -0.6 ps in the ECO revision, whose tree moved the port's clk-referred arrival 3.6 ps later; the SLVT gate took
   # the ECO revision's path to +46.7 ps. A gate whose swap takes the worst hold below its figure before the swap, or
-  # below 5 ps, is swapped back.
+  # below 5 ps, is swapped back. find_timing_paths reads slack in the SDC's unit, ps; sta::worst_slack_cmd
+  # answers in seconds.
   set gates {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 5e-12] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 5] {
     # an output port is no gate
     if {[catch {get_cells -of_objects [get_property $path endpoint]} gate] || [llength $gate] != 1} {
       continue

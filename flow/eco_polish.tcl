@@ -69,9 +69,10 @@ foreach flop [lsort -unique $launches] {
 # clocks, where an RVT ICGx8DC asks 111 ps of setup at SS: build B of run record 16 kept +3.0 ps there in the base
 # and -0.6 ps in the ECO revision, whose tree moved the port's clk-referred arrival 3.6 ps later; the SLVT gate took
 # the ECO revision's path to +46.7 ps. A gate whose swap takes the worst hold below its figure before the swap, or
-# below 5 ps, is swapped back.
+# below 5 ps, is swapped back. find_timing_paths reads slack in the SDC's unit, ps; sta::worst_slack_cmd
+# answers in seconds.
 set gates {}
-foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 5e-12] {
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 5] {
   # an output port is no gate
   if {[catch {get_cells -of_objects [get_property $path endpoint]} gate] || [llength $gate] != 1} {
     continue
