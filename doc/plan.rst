@@ -458,7 +458,10 @@ crossings between ``reg_clk`` and ``clk`` and the two reset inputs are bounded b
 1,000 - 400 - 30 ps, less about 110 ps by which the gate is clocked ahead of the mean and about 80 ps of setup, so
 about 380 ps for the port buffer and a tree of three levels. The 58 ``reg_clk`` flops and gates see it across the
 1 ns between the nearest edges of the two clocks, which leaves about 150 ps after the port, so they have a branch of
-one level of their own. ``scan_out[15]``, which ``scan_en`` reaches through the chain's output gate, is timed on
+one level of their own. An RVT ``ICGx8DC`` asks 111 ps of setup on that pin at SS, which left
+the read-data gates of ``u_reg_port`` at +3.0 ps in one build and -0.6 ps in its ECO revision, so the last
+threshold-voltage swaps of both revisions put any clock gate whose enable check keeps under 5 ps at SS into SLVT
+(+46.7 ps there). ``scan_out[15]``, which ``scan_en`` reaches through the chain's output gate, is timed on
 ``clk`` in ``func`` for the same reason, and ``scan_in[15]`` on ``reg_clk``.
 
 The flow ends each revision's layout with a check of its own on its extraction, inside sign-off's limits by a margin

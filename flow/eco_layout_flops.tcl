@@ -84,6 +84,43 @@ if {$step eq "choose"} {
       utl::info FLW 1180 "[get_full_name $gate] swapped to ${stem}_SL."
     }
   }
+  # Pins over the slew limit at SS on the routed extraction: the ECO moved loads of u_sampler.sampler_busy's QN
+  # (table_ready) away from it, and build B's ECO revision read 330.3 ps there against the Liberty's 320 ps. The
+  # driver of each such pin goes to SLVT, with the same hold guard, and any miss left is named.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner slow
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::warn FLW 1181 "Slew miss at $name, a pin that the timer does not find by that name."
+      continue
+    }
+    if {[sta::pin_direction $pin] eq "output"} {
+      lappend drivers [get_cells -of_objects $pin]
+    } else {
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        lappend drivers [get_cells -of_objects $driver]
+      }
+    }
+  }
+  foreach cell [lsort -unique $drivers] {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_[RL]$} $master -> stem] || [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL] eq "NULL"} {
+      utl::warn FLW 1182 "[get_full_name $cell] ($master) drives a slew miss and has no SLVT swap here."
+      continue
+    }
+    set hold [sta::worst_slack_cmd min]
+    replace_cell $cell ${stem}_ASAP7_75t_SL
+    if {[sta::worst_slack_cmd min] < min($hold, 5e-12)} {
+      replace_cell $cell $master
+      utl::info FLW 1183 "[get_full_name $cell] kept at $master, for hold."
+    } else {
+      utl::info FLW 1184 "[get_full_name $cell] swapped to ${stem}_ASAP7_75t_SL for slew."
+    }
+  }
+  report_check_types -max_slew -violators -corner slow
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1

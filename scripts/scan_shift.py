@@ -13,7 +13,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 SIM_MODELS = ["sim/sram/fakeram_256x64.sv", "sim/sram/fakeram7_256x32.sv", "sim/cells/ICGx1_ASAP7_75t_R.sv",
-               "sim/cells/ICGx4_ASAP7_75t_R.sv", "sim/cells/ICGx8DC_ASAP7_75t_R.sv"]
+               "sim/cells/ICGx4_ASAP7_75t_R.sv", "sim/cells/ICGx8DC_ASAP7_75t_R.sv",
+               "sim/cells/ICGx1_ASAP7_75t_SL.sv", "sim/cells/ICGx4_ASAP7_75t_SL.sv", "sim/cells/ICGx8DC_ASAP7_75t_SL.sv"]
 LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 FLAVORS = ["RVT", "SLVT"]
 PERIOD_NS = 10
