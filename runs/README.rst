@@ -166,3 +166,12 @@ that of global routing from run 07 on.
      - 0
      - 12,217
      - 83,177
+   * - `16 <16_cuts.rst>`_
+     - build B carried through the V1 cut repair and the last swaps, base revision SIGNOFF PASS
+     - +5.7
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 12,217
+     - 83,177

@@ -44,14 +44,14 @@ inside sign-off's limits, and stops on a miss before sign-off (plan, timing budg
 
 Release 1.0.1 is not yet tagged. Two builds of its flow from an empty `build/` have run (run record 15). The first
 (commit e2c4fbd) stopped at the flow's own check with port registers 27.9 ps early (`pass_in`) and 25.2 ps late
-(`pass_out`) at SS. The second reached the check on commit ae111b2, after early port registers were put behind delay
-buffers on the routed extraction at SS, and passed it: every port register within 19.8 ps of the mean at SS, TT and
-FF, clock pins at most 48.9 ps at TT, setup +2.6 ps at SS and hold +2.5 ps at FF on the flow's extraction. Its
-base revision's sign-off run (`signoff run signoff/mcl_lane.toml -j 14`, without `--record`, 33 minutes) ended in
-SIGNOFF FAIL on one check: 28 checks passed, clocks, slack (setup +6.0 ps, hold +2.5 ps), electrical, lvs, ir and
-routing among them, and drc failed on one V1.S.2 marker (corner-to-corner spacing of two V1 cuts) at (145.97, 112.15) um, on the clock-gate copy
-`u_rebuild.g_tables[0].u_table_gate.u_cell_clone27`, in the 72 of 357 windows that the deck drew. The ECO revision's
-layout of that build was not made.
+(`pass_out`) at SS. The second (build B) passed that check, and its base revision's sign-off failed drc on one V1.S.2
+marker: the router's access via on a clock-gate copy's clock pin sat 20.6 nm from the pin's own V1 cut, where the deck
+asks 23 nm. A stage after each ECO's routing now routes such nets again (`flow/cut_repair.tcl`, run record 16). Build
+B, carried through the changed stages, gave SIGNOFF PASS for the base revision at commit 0254785 (29 checks; setup
++5.7 ps, hold +2.5 ps, drc 0 markers judged in the 72 of 357 windows that the deck drew), without `--record`. Its ECO
+revision failed there on five pins of one net over the slew limit at SS (330.3 ps, 320 allowed), which the ECO layout's
+last swaps now mend (commit f64a266); that revision's sign-off after the change is in run record 16. A `make signoff`
+on a clean checkout of the commit to be tagged has not been run.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
@@ -127,16 +127,18 @@ unwired for the next try).
 
 ## Open items
 
-- Release 1.0.1 is open: the second build of run record 15 passed the flow's check on the base revision, and its
-  sign-off run failed drc on one V1.S.2 marker at a clock-gate copy, which no flow stage finds or mends yet. The ECO
-  revision's layout, two passing builds from an empty `build/`, the renewed `runs/signoff.csv`, the hand-off views
-  and the tag are still to come.
-- Hold in that build is +2.5 ps at FF on the flow's extraction, against the 15 ps that the timing ECO repairs to on
-  estimated wires; routing some 4,000 changed nets took 12.5 ps of it, so the margin against the spread between
-  builds is small.
-- The timing ECO's routing of the changed nets stops on DRT-1231 at two scan-enable pins
-  (`u_rebuild.work_first[0][67]` and `u_decoder.u_control.stage[7]`) before a third try passes, which costs about
-  25 minutes a build.
+- Release 1.0.1 is open: `make signoff SIGNOFF_ARGS=--record` on a clean checkout with an empty `build/` (about 4 h
+  on this machine), the renewed `runs/signoff.csv`, the hand-off views of both revisions, doc/integration.rst and the
+  tag are still to come (run record 16).
+- Hold is +2.5 ps at FF in both revisions of build B, against the 15 ps that the timing ECO repairs to on estimated
+  wires; routing some 4,000 changed nets took 12.5 ps of it, so the margin against the spread between builds is small.
+- ECO routing on a routed database stops on DRT-1231 at scan-enable pins that it did not touch, the same pins for the
+  same database: the timing ECO's routing at two (`u_rebuild.work_first[0][67]` and `u_decoder.u_control.stage[7]`)
+  and the V1 cut repair at one (`u_decoder.g_way[1].u_lookahead.g_staged[0].u_group.data_out[38]`). The retries pass,
+  at about 35 minutes a build; why those pins lose their access points was not found (`pin_access` alone gives every
+  pin one).
+- Sign-off's drc draws 72 of 357 windows. The flow's V1 check reads the whole die, but for that one kind of pair only;
+  other rules were not run over the whole die.
 - Margins are small: +2.61 ps setup and +5.42 ps hold in the base, +2.94 ps and +6.44 ps in the ECO revision. The
   decode loops' registers lack the flow's extra setup uncertainty that the lookahead's have.
 - The stamp of run 14's ECO layout was written by hand under the shortened stamp name rather than routing the ECO
