@@ -161,7 +161,10 @@ ECO revision at commit f64a266
 ``SDFHx1_ASAP7_75t_SL`` for slew, FLW-1184), the flow's check (setup +6.1 ps at SS, hold +2.5 ps at FF, clock pins at
 most 48.9 ps at TT: pass), then the sign-off run beside the scan shift and the install runs. Its outcome is below.
 
-This record was written while that run was under way; its outcome is added below when it ends.
+The scan shift of the ECO netlist and the four install runs passed. In the sign-off run, electrical (13 of 13, no pin
+over the slew limit), slack (36 of 36), drc (3 of 3, 0 markers judged in 72 of 357 windows), clocks (16 of 16) and
+mutants passed, with the checks before them; the run had not printed its verdict (gatesim still running) when this
+record was committed, so the ECO revision's sign-off at f64a266 is not on record as passed.
 
 Open after this run
 -------------------
