@@ -3,11 +3,19 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CLOCK_DB)
 source $::env(LAYER_PARASITICS_FILE)
 
+# The extraction is read before the constraints, as sign-off's timing reads it. The input and output budgets count
+# from a register that at_mean_arrival picks as nearest the mean clock arrival while the constraints are read; read
+# before the parasitics, it picks that register on unannotated delays. On the clean build of run record 17 this check
+# then read -2.1 ps of setup at SS (host_wr_valid to u_sampler.line_index[4]) and -0.7 ps of hold at FF (mem_wr_ready
+# to u_encoder.line_compressed), where the same database read in sign-off's order gives +7.9 and +4.8 ps on those
+# paths and +4.9 and +2.8 ps at worst. Estimated wires need the clocks of the constraints, so they come after them.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+set extracted [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""}]
+if {$extracted} {
   read_spef $::env(CLOCK_SPEF)
-} else {
+}
+read_sdc $::env(FLOW_SDC)
+if {!$extracted} {
   estimate_parasitics -placement
 }
 
