@@ -472,6 +472,10 @@ negative setup at SS or hold at FF. Hold is repaired to 15 ps after routing in b
 signed off at +5.4 ps and a second build of the same flow inputs at +5.2 ps for the base revision and +1.4 ps for the
 ECO revision, so routing and the later threshold-voltage swaps took up to 9 ps of it. The swaps of launch flops that
 follow are undone where hold would fall below 5 ps. A miss of the check stops the flow with an error that names it.
+The check reads each corner in a session of its own and the extraction before the constraints, as sign-off's timing
+does, since the port budgets count from the register that the constraints find nearest the mean arrival when they
+are read; read before the extraction, that register stood far enough from sign-off's to put a clean build's check at
+-2.1 ps of setup and -0.7 ps of hold where sign-off's order reads +4.9 and +2.8 ps (run record 17).
 
 Port registers are balanced at the tree and again after routing. After the tree, on estimated wires at SS, each one
 more than 20 ps after the mean moves to a lighter branch and each one more than 20 ps before it gets a delay buffer.

@@ -175,3 +175,12 @@ that of global routing from run 07 on.
      - 0
      - 12,217
      - 83,177
+   * - `17 <17_rebuild.rst>`_
+     - GDS from an empty ``build/`` at ccd4115 (build C), stopped at the flow's check; carried on at 650c5bf, SIGNOFF PASS for both revisions
+     - +4.9
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 12,217
+     - 83,181

@@ -42,16 +42,20 @@ its flow does not close the block on every build. The flow of release 1.0.1 make
 clock drivers so that no clock net is split after routing, holds clock pins, port registers and hold to margins
 inside sign-off's limits, and stops on a miss before sign-off (plan, timing budgets).
 
-Release 1.0.1 is not yet tagged. Two builds of its flow from an empty `build/` have run (run record 15). The first
-(commit e2c4fbd) stopped at the flow's own check with port registers 27.9 ps early (`pass_in`) and 25.2 ps late
-(`pass_out`) at SS. The second (build B) passed that check, and its base revision's sign-off failed drc on one V1.S.2
-marker: the router's access via on a clock-gate copy's clock pin sat 20.6 nm from the pin's own V1 cut, where the deck
-asks 23 nm. A stage after each ECO's routing now routes such nets again (`flow/cut_repair.tcl`, run record 16). Build
-B, carried through the changed stages, gave SIGNOFF PASS for the base revision at commit 0254785 (29 checks; setup
-+5.7 ps, hold +2.5 ps, drc 0 markers judged in the 72 of 357 windows that the deck drew), without `--record`. Its ECO
-revision failed there on five pins of one net over the slew limit at SS (330.3 ps, 320 allowed), which the ECO layout's
-last swaps now mend (commit f64a266); that revision's sign-off after the change is in run record 16. A `make signoff`
-on a clean checkout of the commit to be tagged has not been run.
+Release 1.0.1 is not yet tagged. Three builds of its flow from an empty `build/` have run (run records 15 to 17).
+Build A (commit e2c4fbd) stopped at the flow's own check with port registers 27.9 ps early (`pass_in`) and 25.2 ps
+late (`pass_out`) at SS. Build B was carried through the stages that changed after it: its base revision gave SIGNOFF
+PASS at commit 0254785 (setup +5.68 ps, hold +2.47 ps) and its ECO revision at ccd4115 (30 checks; setup +6.07 ps,
+hold +2.47 ps), both without `--record`. Build C, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of ccd4115,
+stopped at the flow's check on -2.1 ps of setup at SS and -0.7 ps of hold at FF, both on input paths: the check read
+the constraints before the extraction, so the port budgets counted from another reference register than sign-off's,
+and the same database read in sign-off's order gives +4.9 and +2.8 ps. With the check reading as sign-off reads
+(commit 650c5bf), build C carried on through the polish, the ECO layout and both sign-off runs gave SIGNOFF PASS for
+both revisions (base: setup +4.95 ps, hold +2.76 ps, `clk` skew 57.9 ps, 70.9 mW, 83,181 cells; ECO: setup +4.94 ps,
+hold +2.76 ps, 133 cells added and 9 moved), with four-state, both scan shifts, the clock report at three corners, the
+floorplan check and the four install runs passing (run record 17). That took two runs of `make signoff` and no
+`--record`, so a `make signoff SIGNOFF_ARGS=--record` run once on a clean checkout of the commit to be tagged is still
+to come. The table below keeps release 1.0's figures.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
@@ -104,6 +108,7 @@ copies none of its files.
 | `make signoff` | the whole flow to GDS with the timing ECO stages (threshold-voltage swaps, clock-net splits, slew, setup and hold repair with the changed nets routed again, last swaps), then the ECO revision's layout (`make eco-flops`), then `signoff run` of each revision, beside the four-state run, the scan shift through every chain, the clock report at three corners and the floorplan check on the base, and the scan shift and the four gate-level install runs on the ECO revision |
 | `make eco-layout`, `make eco-flops` | the ECO revision on the base's routed database: synthesis of the ECO RTL, the patch with its placement and repair, routing, gate swaps, GDS (`eco-layout`); then SLVT launch flops on setup misses that remain and the GDS again (`eco-flops`), in `build/flow_eco/` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of each routed revision in `build/handoff/`; `make handoff-revision HANDOFF_REVISION=NAME HANDOFF_DB=FOLDER` writes one |
+| `$PYTHON_EXE scripts/drc_windows.py FOLDER...` | the distinct drc windows that sign-off's drc runs (`--seed` draws others) drew, from their `drc` folders |
 | `python3 scripts/port_summary.py build/handoff/NAME` | each interface's worst setup, hold and clock-to-output and each clock's tree paths from a revision's timing models |
 
 `make signoff` rebuilds every result from the committed files. In run 13 the flow to GDS took 4 h 41 min from an
@@ -127,18 +132,23 @@ unwired for the next try).
 
 ## Open items
 
-- Release 1.0.1 is open: `make signoff SIGNOFF_ARGS=--record` on a clean checkout with an empty `build/` (about 4 h
-  on this machine), the renewed `runs/signoff.csv`, the hand-off views of both revisions, doc/integration.rst and the
-  tag are still to come (run record 16).
-- Hold is +2.5 ps at FF in both revisions of build B, against the 15 ps that the timing ECO repairs to on estimated
-  wires; routing some 4,000 changed nets took 12.5 ps of it, so the margin against the spread between builds is small.
+- Release 1.0.1 is open: `make signoff SIGNOFF_ARGS=--record` run once on a clean checkout of the commit to be
+  tagged, with an empty `build/` (about 4 h on this machine), then the renewed `runs/signoff.csv`, the hand-off views
+  of both revisions, doc/integration.rst and the tag (run record 17).
+- Hold is +2.5 ps at FF in build B and +2.8 ps in build C, both revisions, against the 15 ps that the timing ECO
+  repairs to on estimated wires; routing some 4,000 changed nets took 12.5 ps of it in build B.
+- The timing ECO's hold repair, the polish and the ECO layout's last swaps read both corners in one session with the
+  constraints before the extraction, so their reference register for port budgets is not sign-off's; only the flow's
+  check reads in sign-off's order (run record 17).
 - ECO routing on a routed database stops on DRT-1231 at scan-enable pins that it did not touch, the same pins for the
-  same database: the timing ECO's routing at two (`u_rebuild.work_first[0][67]` and `u_decoder.u_control.stage[7]`)
-  and the V1 cut repair at one (`u_decoder.g_way[1].u_lookahead.g_staged[0].u_group.data_out[38]`). The retries pass,
-  at about 35 minutes a build; why those pins lose their access points was not found (`pin_access` alone gives every
-  pin one).
-- Sign-off's drc draws 72 of 357 windows. The flow's V1 check reads the whole die, but for that one kind of pair only;
-  other rules were not run over the whole die.
+  same database: in build B the timing ECO's routing at two (`u_rebuild.work_first[0][67]` and
+  `u_decoder.u_control.stage[7]`) and the V1 cut repair at one
+  (`u_decoder.g_way[1].u_lookahead.g_staged[0].u_group.data_out[38]`), in build C the timing ECO's routing at one
+  (`u_decoder.g_way[1].u_lookahead.g_staged[0].u_group.data_out[80]`). The retries pass, at 17 to 35 minutes a
+  build; why those pins lose their access points was not found (`pin_access` alone gives every pin one).
+- Sign-off's drc draws 72 of 357 windows. On build C's base, its draw and eleven more (`--seed` 2 to 12) covered 262
+  of the 357, with no judged marker (`scripts/drc_windows.py`, run record 17); the other 95, and all but 72 of the ECO
+  revision's, were not drawn. The flow's V1 check reads the whole die, but for that one kind of pair only.
 - Margins are small: +2.61 ps setup and +5.42 ps hold in the base, +2.94 ps and +6.44 ps in the ECO revision. The
   decode loops' registers lack the flow's extra setup uncertainty that the lookahead's have.
 - The stamp of run 14's ECO layout was written by hand under the shortened stamp name rather than routing the ECO
