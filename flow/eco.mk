@@ -120,8 +120,9 @@ eco-design:
 		> $(PROJECT_DIR)/build/eco/design.json
 
 # The ECO layout starts from the base's final database once the timing ECO has run. A second make builds it, so
-# that its stamp is named after the timing ECO's. Sign-off runs beside the scan shift and the gate-level install
-# runs, and any of them failing fails the target.
+# that its stamp is named after the timing ECO's. Sign-off runs beside the scan shift, the gate-level install runs
+# and the floorplan check of the ECO revision's final database (utilization and the SLVT share, which sign-off does
+# not measure), and any of them failing fails the target.
 ECO_SIGNOFF_VARS = -D eco_build=$(patsubst $(PROJECT_DIR)/%,%,$(ECO_BUILD)) -D eco_base=$(patsubst $(PROJECT_DIR)/%,%,$(ECO_BASE))
 signoff-eco: eco eco-rtl eco-tb eco-design
 	$(MAKE) eco-flops
@@ -131,6 +132,7 @@ signoff-eco: eco eco-rtl eco-tb eco-design
 	status=0; \
 	$(MAKE) eco-scan-shift || status=1; \
 	$(MAKE) eco-gate-install || status=1; \
+	$(MAKE) check-floorplan PLACED_DB=$(ECO_RESULTS)/6_final.odb FLOORPLAN_STAGE=final || status=1; \
 	wait $$signoff || status=1; \
 	cat build/signoff_eco.log; \
 	exit $$status

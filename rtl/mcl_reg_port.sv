@@ -87,8 +87,10 @@ module mcl_reg_port (
     end
   end
 
-  // acknowledge to the requester
-  assign acknowledge_rise = acknowledge_sync && !blocked && request && !reg_ack;
+  // acknowledge to the requester: it rises only while reg_req is high at the port and was high on the two edges
+  // before, so that a late acknowledge from a core reset, which arrives at a time set by the core and not by the
+  // requester, never rises after reg_req has dropped and is never taken for a request raised again at once
+  assign acknowledge_rise = acknowledge_sync && !blocked && request && request_pin && reg_req && !reg_ack;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
