@@ -390,11 +390,11 @@ behaviour edge by edge and for each phase of a register access.
      - 4 ``reg_clk`` cycles
      - ``reg_ack`` and ``reg_rdata`` are cleared on the fourth sampling edge. The core and its streams keep running.
 
-The specification defines each reset alone, and no order between them is required. At power-up both are held low
-with both clocks running for at least four cycles of their own clock, and they can be released in either order. A
-register request raised while the core is in reset waits and is performed once the core's reset ends. The first
-stream transfer takes place once ``host_wr_ready`` or ``mem_rd_ready`` rises. Inside the block each reset reaches its
-synchronizer within a ``set_max_delay`` of 1.0 ns and has no hold requirement.
+The specification defines each reset alone. At power-up both are held low with both clocks running for at least four
+cycles of their own clock. At power-up, ``rst_n`` must not rise before ``reg_rst_n`` has been sampled low by four
+``reg_clk`` edges. A register request raised while the core is in reset waits and is performed once the core's reset
+ends. The first stream transfer takes place once ``host_wr_ready`` or ``mem_rd_ready`` rises. Inside the block each
+reset reaches its synchronizer within a ``set_max_delay`` of 1.0 ns and has no hold requirement.
 
 Pass-through bus
 ----------------

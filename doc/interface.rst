@@ -160,11 +160,11 @@ both high. Valid never waits for ready, and data, tag and header hold while vali
 of the lane is driven from a register, and no ready depends on a valid in the same cycle. Lines leave each direction in
 the order in which they entered, with their tags, and no line is dropped or repeated outside a core reset.
 
-With both outputs always ready, each direction accepts a line every 8 cycles. A line read leaves on ``host_rd`` 20
-cycles after the edge on which it entered, and a line written leaves on ``mem_wr`` 13 cycles after it entered. In the
-ECO revision a read leaves after 21 cycles when a forced install cycle falls while it is in the lane (see
-`ECO revision`_). A ready may be low at any time, and the lane then holds the line until it is taken. Back-pressure
-on one direction does not stop the other.
+With both outputs always ready, each direction accepts a line every 8 cycles. A line read leaves on ``host_rd``
+``12 + ceil(128/LOOKAHEAD)`` cycles after the edge on which it entered, 20 at the delivered ``LOOKAHEAD`` of 16, and a
+line written leaves on ``mem_wr`` 13 cycles after it entered. In the ECO revision a read leaves one cycle later when a
+forced install cycle falls while it is in the lane (see `ECO revision`_). A ready may be low at any time, and the
+lane then holds the line until it is taken. Back-pressure on one direction does not stop the other.
 
 Write stream outcome
 ~~~~~~~~~~~~~~~~~~~~
@@ -219,7 +219,7 @@ cleared only by a core reset.
    * - 0x03
      - ``SAMPLE_COUNT``
      - read
-     - bits 15:0 the sampled-symbol counter S
+     - bits 15:0 the sampled-symbol counter S, which counts one as each symbol of a sampled line is counted
    * - 0x04
      - ``COMPRESSED_LINES``
      - read
@@ -239,7 +239,7 @@ cleared only by a core reset.
    * - 0x08
      - ``SAMPLED_LINES``
      - read
-     - lines chosen by the sampler
+     - lines chosen by the sampler, counting a line when it is chosen
 
 Line counters count transfers on their stream. A write of ``CONTROL`` sets ``SAMPLE_ENABLE`` from bit 0 and starts a
 rebuild when bit 1 is 1, ``INIT_DONE`` is set and ``REBUILD_BUSY`` is clear. ``REBUILD_BUSY`` is set from the write
@@ -286,7 +286,7 @@ Sampling during a rebuild
 
 A read of a line during an install
    ``installed[!G]`` is cleared at the start of a rebuild, so a compressed line of the generation being installed
-   leaves with ``host_rd_error`` from then until the rebuild ends. A line of generation ``G`` decodes correctly
+   leaves with ``host_rd_error`` from then until ``G`` flips. A line of generation ``G`` decodes correctly
    throughout. In the base revision the decoder is frozen during the fourth pass, 514 cycles, and reads wait for it.
    In the ECO revision reads go on during the fourth pass, as given under `ECO revision`_.
    A line of generation ``!G`` that was already in the decoder when the rebuild started must not be outstanding when
@@ -297,8 +297,9 @@ A write of a line during an install
    register is full. A line whose encoding began before ``G`` flips is encoded with the old generation and carries it
    in its header, and a line that begins after the flip uses the new one. A line held in the encoder by back-pressure
    from before one rebuild until the third pass of the next one would be encoded with a mix of old and new codes of
-   its generation, so software must not start a rebuild while a line accepted before the previous rebuild is still
-   held.
+   its generation, so software must not start a rebuild until every line accepted before the previous rebuild's
+   ``REBUILD_BUSY`` cleared has left on ``mem_wr``. Such a line may carry generation ``!G``, and it is then a stored
+   line of ``!G``.
 
 Back-pressure during a freeze
    A freeze by the rebuild and a freeze by a full skid line add up. The pipeline moves only when neither holds it, and
@@ -338,9 +339,10 @@ register domain keeps running.
 A register-domain reset (``reg_rst_n`` low) is sampled by ``reg_clk`` in the same way, and ``reg_clk`` must run
 during it for at least four cycles. ``reg_ack`` and ``reg_rdata`` are cleared on the fourth ``reg_clk`` edge, counted
 as above. The core and its streams keep running, and the core sees the request fall and completes its side of the
-handshake. A request that is high when the register domain enters reset is taken as raised before the reset. It is
-never passed to the core again and never acknowledged, and the requester must drop ``reg_req`` before its next
-access. A request raised during the reset or after it is passed on once the core's acknowledge has been seen low.
+handshake. A request that is high on the fourth ``reg_clk`` edge that samples ``reg_rst_n`` low, the edge that clears
+``reg_ack``, is taken as raised before the reset, even when it rose after ``reg_rst_n`` fell. It is never passed to
+the core again and never acknowledged, and the requester must drop ``reg_req`` before its next access. A request
+raised after that edge is passed on once the core's acknowledge has been seen low.
 
 The outcome of a reset of either side in each phase of a register access follows.
 
@@ -397,8 +399,8 @@ the cycles in which the decode pipeline is frozen for an install, called forced 
 All four dictionaries are idle in a frozen cycle, in a cycle without a compressed line in the dictionary read stage,
 and in a pair whose four symbols are escapes. In a forced cycle no line moves through the decode pipeline, the output
 register and skid line still deliver to ``host_rd``, and ``mem_rd_ready`` may be low. Forced cycles are at least 33
-cycles apart. With ``host_rd_ready`` high a read takes 20 cycles plus one for each forced cycle while it is in the
-lane, so at most 21.
+cycles apart. With ``host_rd_ready`` high a read takes ``12 + ceil(128/LOOKAHEAD)`` cycles, 20 at the delivered
+``LOOKAHEAD`` of 16, plus one for each forced cycle while it is in the lane, so at most one cycle more.
 
 Full read load below means a compressed line offered on ``mem_rd`` whenever ``mem_rd_ready`` is high, with
 ``host_rd_ready`` always high and no pair of four escapes. Every install access then waits 32 cycles and is
@@ -416,7 +418,8 @@ and one write.
      - frozen in forced cycles only
    * - read latency with ``host_rd_ready`` high
      - up to 20 + 514 = 534 cycles
-     - 20 cycles, or 21 for a line in the lane during a forced cycle
+     - ``12 + ceil(128/LOOKAHEAD)`` cycles, 20 at the delivered ``LOOKAHEAD`` of 16, and one cycle more for a line in
+       the lane during a forced cycle
    * - read rate at full read load
      - none
      - 4 lines in 33 cycles
@@ -424,8 +427,8 @@ and one write.
      - 514 cycles
      - 514 + 64 n cycles, 16,898 for a full table
    * - ``REBUILD_BUSY`` at full read load
-     - about 2,300 cycles
-     - 64 n cycles longer, about 18,700 for a full table
+     - about 1,850 cycles from the access
+     - 64 n cycles longer, about 18,200 for a full table
 
 At lighter read load the installs take idle cycles, and the pass takes between 514 and 514 + 64 n cycles. ``G``
 therefore flips later than in the base revision for the same traffic. Until the flip, compressed lines of the

@@ -271,10 +271,11 @@ Lengths chosen this way satisfy the Kraft inequality with room to spare. Entries
 12-bit windows are left as invalid codes. A rebuild with no sampled values installs a generation with only an escape
 of one bit, and every line then stays raw.
 
-Every install access waits for a grant from the port arbiter of its macro. A rebuild takes about 2,300 cycles in the
-base revision, and up to 16,384 cycles longer in the ECO revision under full read load. Software must rewrite or
-discard every stored line of generation ``!G`` before it starts a rebuild, because the rebuild overwrites that
-generation.
+Every install access waits for a grant from the port arbiter of its macro. From the access, the first two passes and
+the twelve steps take about 540 cycles, the third and fourth passes 514 each and the clear of the sample table 256,
+so ``REBUILD_BUSY`` clears about 1,850 cycles after the access in the base revision. Under full read load the ECO
+revision takes 64 n cycles more (see `ECO revision`_). Software must rewrite or discard every stored line of
+generation ``!G`` before it starts a rebuild, because the rebuild overwrites that generation.
 
 Initialization
 --------------
@@ -540,7 +541,7 @@ write access on each of the ``n`` nonempty entries. In the base revision each ac
 takes 2 + 2 x 256 = 514 cycles whatever ``n`` is, and the decoder is frozen for 514 cycles. In the ECO revision under
 full read load each access takes 33 cycles, so the pass takes 2 + 2 (256 - n) + 66 n = 514 + 64 n cycles. A full
 table of 256 entries takes 2 + 512 x 33 = 16,898 cycles. Under full read load the rebuild grows by the same 64 n
-cycles, at most 16,384, from about 2,300 to about 18,700 cycles. At lighter read load the installs take idle
+cycles, at most 16,384, from about 1,850 to about 18,200 cycles. At lighter read load the installs take idle
 cycles, and the pass lies between 514 and 514 + 64 n cycles.
 
 The testbench holds a rebuild under load to 5,000 cycles in the base revision. The ECO revision adds at most 64
