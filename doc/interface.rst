@@ -250,9 +250,9 @@ Register handshake
 
 The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The lane performs the
 access in the core domain and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The
-requester then drops ``reg_req``, and the lane drops ``reg_ack``. Address, direction and write data must hold from the
-rise of ``reg_req`` until ``reg_ack`` rises. A read returns the register as it stood when the core performed the
-access. The four phases are named as follows.
+requester then drops ``reg_req``, and the lane drops ``reg_ack``. ``reg_ack`` rises only while ``reg_req`` is high.
+Address, direction and write data must hold from the rise of ``reg_req`` until ``reg_ack`` rises. A read returns the
+register as it stood when the core performed the access. The four phases are named as follows.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +360,8 @@ The outcome of a reset of either side in each phase of a register access follows
      - The access may or may not have been performed, and it is never performed twice. It is never acknowledged,
        and ``reg_ack`` stays low after the reset until the requester has dropped ``reg_req``.
    * - B
-     - The access was performed once. ``reg_ack`` falls during the reset and rises again after it without a second
-       access, and a read then returns 0.
+     - The access was performed once. ``reg_ack`` falls during the reset. While ``reg_req`` is still high it rises
+       again after the reset without a second access, and a read then returns 0.
      - The access was performed once. ``reg_ack`` falls with the reset and stays low.
    * - C
      - ``reg_ack`` falls and the handshake ends normally.

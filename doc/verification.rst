@@ -6,7 +6,7 @@ cycle in which the interface specification defines it. It was written from the s
 specification alone. Its expected values come from a reference model in ``tb/mcl_lane_model_pkg.sv`` that follows the
 specification's hash, sampler, rebuild arithmetic, line format and decode rules, and from the directed case files that
 the Python model writes. The bench has twelve runs, selected by plusargs, the most that the sign-off bench check
-takes. Together they take about 22 s in Verilator, of which the dominant case takes about 14 s, and the build
+takes. Together they take about 24 s in Verilator, of which the dominant case takes about 14 s, and the build
 takes about 40 s more.
 
 Structure
@@ -158,8 +158,13 @@ Runs
        Both outcomes must occur, a reset that comes before the request can have passed its synchronizer must give
        the first, and a write at an offset where the read was performed before must leave ``CONTROL`` at 0. When the
        core had already raised its acknowledge, ``reg_ack`` rises during the reset with the read data and falls
-       again, as in phase B. Last, phase B for a read and a write, where ``reg_ack`` falls during the reset, rises
-       again after it with read data 0, and the write is not repeated.
+       again, as in phase B. Then phase B for a read and a write, where ``reg_ack`` falls during the reset, rises
+       again after it with read data 0, and the write is not repeated. Last, 306 core resets in phase B of a
+       ``CONTROL`` read, 4 to 20 cycles long, with ``reg_req`` held 0 to 8 ``reg_clk`` cycles after ``reg_ack`` falls
+       and then dropped, and an ``ID`` read raised on the first or second cycle of phase D. Every ``ID`` read must
+       return the ``ID`` value, a second acknowledge while ``reg_req`` is held must carry read data 0, and both
+       orders of the drop and the second acknowledge must occur. The sweep also runs alone as
+       ``+test=core_reset_handshake``, which is not one of the twelve runs.
      -
    * - ``+test=reg_reset``
      - A reset of each domain alone in each phase (A request, B acknowledged, C release, D idle) of a register write
@@ -316,8 +321,9 @@ Runs are named below as the sign-off bench check names them, from their plusargs
    * - R18
      - ``test=core_reset_request``, and ``test=reg_reset`` for phases A and B
      - ``R18 ...: reg_ack rose while the core was in reset``, ``R18 ...: read returned ..., not ...``, ``R18 ...:
-       performed before the reset and again after it``, and ``R18: a write and a read raised in the core's reset
-       were performed once after it`` on success
+       performed before the reset and again after it``, ``phase B drop, ...: the ID read returned ...``, and
+       ``R18: a write and a read raised in the core's reset were performed once after it`` on success. In every
+       run, through resets too, ``reg_ack rose on a reg_clk edge with reg_req low``
    * - R19
      - ``test=long_sampling``
      - ``R19: the bench model gives the escape N bits, not 12``, the model comparison of each image, and ``R19: S =
@@ -333,6 +339,13 @@ Runs are named below as the sign-off bench check names them, from their plusargs
      - ``make eco-gate-install``, the four ECO runs on the routed ECO netlist
      - ``REBUILD_BUSY still set after ...`` or a failed comparison of a read with the model, and ``FIGURE
        install_forced_cycles 512`` and ``ECO-GATE-INSTALL PASS`` on success
+
+The phase B sweep and the ``reg_ack`` check were seen to fail on the register port before commit de54ce9, whose
+acknowledge rose on the delayed request alone. ``test=core_reset_handshake`` failed at its first reset of 4 cycles
+with ``phase B drop, reset of 4 cycles, hold 1, ID read on cycle 1 of phase D: the ID read returned 00000000`` and
+then ``reg_ack rose on a reg_clk edge with reg_req low``. With any one of ``request``, ``request_pin`` or ``reg_req``
+taken out of the mended rise condition, the same run failed as well. Of the twelve runs on the unmended port, only
+``test=core_reset_request``, which ends with the sweep, failed, in the same way.
 
 The timing of R5 and R6 is judged by sign-off timing, not by the bench.
 

@@ -123,7 +123,7 @@
      end
      if (!host_rd_ready) begin
        read_held = 1;
-@@ -1267,27 +1320,29 @@
+@@ -1279,27 +1332,29 @@
      check_registers("after initialization");
    endtask
  
@@ -167,7 +167,7 @@
      busy_seen = 0;
      do begin
        reg_read(ADDRESS_STATUS, status);
-@@ -1304,12 +1359,12 @@
+@@ -1316,12 +1371,12 @@
            fail($sformatf("%s: STATUS %h lost INIT_DONE", what, status));
          end
        end
@@ -183,7 +183,7 @@
      if (!busy_seen) begin
        fail($sformatf("%s: REBUILD_BUSY never seen", what));
      end
-@@ -1319,10 +1374,16 @@
+@@ -1331,10 +1386,16 @@
        fail($sformatf("%s: the generation did not flip, STATUS %h", what, status));
      end
      wait_cycles(SETTLE_CYCLES);
@@ -201,7 +201,7 @@
    task automatic train(input int lines, input int distribution);
      /*verilator unroll_disable*/
      for (int i = 0; i < lines; i++) begin
-@@ -1615,11 +1676,12 @@
+@@ -1627,11 +1688,12 @@
        fail($sformatf("R7: encoder frozen for %0d cycles during the rebuild, not about the third pass",
                       max_write_stall));
      end
@@ -218,7 +218,7 @@
      end
      if (install_errors_seen == 0) begin
        fail("no line of the generation being installed returned host_rd_error during the rebuild");
-@@ -2837,11 +2899,507 @@
+@@ -2976,11 +3038,507 @@
      check_registers("R19 at the end");
    endtask
  
@@ -721,13 +721,13 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      if (!(test_name inside {"workload", "backpressure", "rebuild_load", "core_reset", "core_reset_request", "reg_reset",
--                            "reg_reset_rebuild", "long_sampling", "case"})) begin
-+                            "reg_reset_rebuild", "long_sampling", "case", "eco_install_load", "eco_install_idle",
-+                            "eco_install_backpressure", "eco_install_resets"})) begin
+-                            "reg_reset_rebuild", "long_sampling", "case", "core_reset_handshake"})) begin
++                            "reg_reset_rebuild", "long_sampling", "case", "core_reset_handshake", "eco_install_load",
++                            "eco_install_idle", "eco_install_backpressure", "eco_install_resets"})) begin
        fail({"unknown test ", test_name});
        finish_bench();
      end
-@@ -2926,6 +3484,42 @@
+@@ -3074,6 +3632,42 @@
        wait_drained();
        finish_bench();
      end

@@ -988,9 +988,6 @@ module mcl_lane_tb;
     @(posedge reg_clk);
     #2500;
     if (register_monitor_on && $time - reset_activity_time > 200000) begin
-      if (reg_ack === 1'b1 && monitor_ack_previous === 1'b0 && reg_req !== 1'b1) begin
-        fail("reg_ack rose without reg_req");
-      end
       if (reg_ack === 1'b0 && monitor_ack_previous === 1'b1 && reg_req === 1'b1) begin
         fail("reg_ack fell while reg_req was high");
       end
@@ -1004,6 +1001,21 @@ module mcl_lane_tb;
     monitor_req_previous = reg_req;
     monitor_ack_previous = reg_ack;
     monitor_rdata_previous = reg_rdata;
+  end
+
+  // reg_ack rises only with reg_req high. This is judged through resets too, because a core's late acknowledge
+  // after its reset is where reg_ack can rise for a request that has already been dropped.
+  logic acknowledge_after_edge = 0;
+
+  always begin
+    logic request_at_edge;
+    @(posedge reg_clk);
+    request_at_edge = reg_req;
+    #1;
+    if (register_monitor_on && reg_ack === 1'b1 && acknowledge_after_edge !== 1'b1 && request_at_edge !== 1'b1) begin
+      fail("reg_ack rose on a reg_clk edge with reg_req low");
+    end
+    acknowledge_after_edge = reg_ack;
   end
 
   // register access
@@ -2555,7 +2567,7 @@ module mcl_lane_tb;
 
   task automatic test_core_reset_request();
     int outcomes [3];
-    edge_limit = 200000;
+    edge_limit = 700000;
     model = new();
     build_distributions();
 
@@ -2618,7 +2630,134 @@ module mcl_lane_tb;
     // phase B of the core-reset column
     phase_b_core_reset(1'b0, "R18 phase B read");
     phase_b_core_reset(1'b1, "R18 phase B write");
+    phase_b_drop_sweep();
     check_registers("R18 at the end");
+  endtask
+
+  // drop reg_req and wait for reg_ack to fall, with reg_rdata held while it is high
+  task automatic reg_release(input string what);
+    logic [31:0] held;
+    held = reg_rdata;
+    reg_req = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < REG_TIMEOUT && reg_ack === 1'b1; i++) begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1 && reg_rdata !== held) begin
+        fail($sformatf("%s: reg_rdata changed from %h to %h while reg_ack was high", what, held, reg_rdata));
+      end
+    end
+    if (reg_ack !== 1'b0) begin
+      fail({what, ": reg_ack never fell"});
+      finish_bench();
+    end
+  endtask
+
+  // A core reset in phase B of a CONTROL read, rst_n falling 1.4 ns after the edge that raised reg_ack. The requester
+  // keeps reg_req high for hold cycles after reg_ack falls and then drops it, for short holds before the lane has
+  // acknowledged again, and raises an ID read gap + 1 cycles into phase D.
+  task automatic phase_b_drop(input int low_cycles, input int hold, input int gap, output bit reacknowledged);
+    string       what;
+    bit          seen;
+    logic [31:0] value;
+    what = $sformatf("phase B drop, reset of %0d cycles, hold %0d, ID read on cycle %0d of phase D", low_cycles, hold,
+                     gap + 1);
+
+    // CONTROL read
+    reg_raise(1'b0, ADDRESS_CONTROL, 32'h0);
+    seen = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < REG_TIMEOUT && !seen; i++) begin
+      @(posedge reg_clk);
+      #1000;
+      seen = reg_ack === 1'b1;
+    end
+    if (!seen) begin
+      fail({what, ": the CONTROL read was not acknowledged"});
+      finish_bench();
+    end
+    if (reg_rdata !== {31'b0, sample_enable_state}) begin
+      fail($sformatf("%s: CONTROL reads %h before the reset", what, reg_rdata));
+    end
+
+    reacknowledged = 0;
+    fork
+      core_reset(low_cycles, 300);
+      begin
+        reg_wait_ack(1'b0, 40, seen);
+        if (!seen) begin
+          fail({what, ": reg_ack did not fall with the core's reset"});
+          finish_bench();
+        end
+
+        // hold, drop and release
+        /*verilator unroll_disable*/
+        for (int i = 0; i < hold; i++) begin
+          @(negedge reg_clk);
+          if (reacknowledged && reg_ack !== 1'b1) begin
+            fail({what, ": reg_ack fell again while reg_req was held"});
+          end
+          if (!reacknowledged && reg_ack === 1'b1) begin
+            reacknowledged = 1;
+            if (reg_rdata !== 32'h0) begin
+              fail($sformatf("%s: acknowledged again with read data %h, not 0", what, reg_rdata));
+            end
+          end
+        end
+        reg_release(what);
+
+        // ID read
+        repeat (gap) @(negedge reg_clk);
+        reg_raise(1'b0, ADDRESS_ID, 32'h0);
+        reg_wait_ack(1'b1, REG_TIMEOUT, seen);
+        if (!seen) begin
+          fail({what, ": the ID read was not acknowledged"});
+          finish_bench();
+        end
+        value = reg_rdata;
+        if (value !== ID_VALUE) begin
+          fail($sformatf("%s: the ID read returned %h", what, value));
+        end
+        reg_release(what);
+      end
+    join
+  endtask
+
+  // reset length against hold
+  task automatic phase_b_drop_sweep();
+    int dropped;
+    int reacknowledged;
+    dropped = 0;
+    reacknowledged = 0;
+    /*verilator unroll_disable*/
+    for (int low_cycles = 4; low_cycles <= 20; low_cycles++) begin
+      /*verilator unroll_disable*/
+      for (int hold = 0; hold <= 8; hold++) begin
+        /*verilator unroll_disable*/
+        for (int gap = 0; gap < 2; gap++) begin
+          bit again;
+          phase_b_drop(low_cycles, hold, gap, again);
+          if (again) begin
+            reacknowledged++;
+          end else begin
+            dropped++;
+          end
+        end
+      end
+    end
+    $display("phase B drop: reg_req dropped before reg_ack rose again in %0d core resets, after it in %0d", dropped,
+             reacknowledged);
+    if (dropped == 0 || reacknowledged == 0) begin
+      fail("phase B drop: the sweep did not reach both orders of the drop and the second acknowledge");
+    end
+    wait_init("phase B drop");
+  endtask
+
+  // the sweep alone, which test=core_reset_request also runs
+  task automatic test_core_reset_handshake();
+    edge_limit = 600000;
+    start_up();
+    phase_b_drop_sweep();
+    check_registers("after the phase B drop sweep");
   endtask
 
   // A rebuild write interrupted by a register-domain reset before reg_ack rises, with reg_req held through a reset
@@ -2841,7 +2980,7 @@ module mcl_lane_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     if (!(test_name inside {"workload", "backpressure", "rebuild_load", "core_reset", "core_reset_request", "reg_reset",
-                            "reg_reset_rebuild", "long_sampling", "case"})) begin
+                            "reg_reset_rebuild", "long_sampling", "case", "core_reset_handshake"})) begin
       fail({"unknown test ", test_name});
       finish_bench();
     end
@@ -2887,6 +3026,15 @@ module mcl_lane_tb;
     #1;
     if (test_name == "core_reset_request") begin
       test_core_reset_request();
+      wait_drained();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "core_reset_handshake") begin
+      test_core_reset_handshake();
       wait_drained();
       finish_bench();
     end
