@@ -184,3 +184,12 @@ that of global routing from run 07 on.
      - 0
      - 12,217
      - 83,181
+   * - `18 <18_register_port.rst>`_
+     - GDS from an empty ``build/`` at de54ce9 (register port change), stopped in the timing ECO's routing when the session ended; no sign-off run
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 

@@ -1,0 +1,108 @@
+Run 18: the register port change, and a build of it from an empty build/
+==========================================================================
+
+Commit de54ce9 changes the register port's acknowledge: ``reg_ack`` rises only while ``reg_req`` is high at the port
+and was high on the two ``reg_clk`` edges before. Before it, the rise followed the request as delayed by the pin
+register and the ``request`` flop, two edges late. After a core reset in phase B of an access that the core had
+already performed, the core's second acknowledge arrives at a time set by its reset, and when it reached the port
+within those two edges of the requester dropping ``reg_req``, ``reg_ack`` rose in phase D. A read of ``ID`` raised at
+once then completed on that acknowledge and returned 0. The same commit makes ``make signoff-eco`` run the floorplan
+check (utilization and SLVT share) on the ECO revision's final database.
+
+This run records the testbench case that shows the fault, and a build of the changed RTL from an empty ``build/``,
+which had not reached sign-off when this record was written.
+
+Testbench
+---------
+
+Every run of the testbench checks on each ``reg_clk`` edge, through resets too, that ``reg_ack`` does not rise with
+``reg_req`` low. ``test=core_reset_request`` ends with 306 core resets in phase B of a ``CONTROL`` read (4 to 20
+cycles long, ``reg_req`` held 0 to 8 cycles after ``reg_ack`` falls, an ``ID`` read raised on the first or second
+cycle of phase D), and ``test=core_reset_handshake`` runs the same sweep alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register port
+     - ``test=core_reset_handshake``
+     - the twelve runs
+   * - before de54ce9
+     - FAIL, first at edge 1,963: ``phase B drop, reset of 4 cycles, hold 1, ID read on cycle 1 of phase D: the ID
+       read returned 00000000``, then ``reg_ack rose on a reg_clk edge with reg_req low``
+     - ``test=core_reset_request`` fails in the same way, the other eleven pass
+   * - de54ce9 without ``request`` in the rise
+     - FAIL (``the ID read returned 00000000``, ``CONTROL reads 4d434c01 before the reset``)
+     -
+   * - de54ce9 without ``request_pin``
+     - FAIL (``the ID read returned 00000000``, with the read on cycle 1 of phase D)
+     -
+   * - de54ce9 without ``reg_req``
+     - FAIL (``reg_ack rose on a reg_clk edge with reg_req low``)
+     -
+   * - de54ce9
+     - PASS, 1.0 s
+     - PASS, 24 s in all; the ECO bench's sixteen runs pass too
+
+At 29b25a5, ``make signoff-ci`` gave PASS for design, bench, coverage (97.8% of lines, 96.7% of branches) and mutants
+(29 of 30, 19 of 20 in control), and ``make four-state``, ``make lockstep`` (12 runs) and ``make eco-lockstep`` (16
+runs) passed.
+
+The build
+---------
+
+``git clone`` of the main branch at de54ce9 into a new folder, then ``make signoff SIGNOFF_ARGS=--record``, started
+at 16:21. The testbench and document commits (7744885, 29b25a5) were pulled into the clone while it ran; no input of
+a flow stage changed with them. The bench and CI checks above ran beside the first 45 minutes. This machine's
+detailed routing took 1 h 26 min, against 31 to 39 min for builds B and C, with about the same work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - figures
+   * - synthesis to placement repair
+     - 16:52 (31 min)
+     -
+   * - clock tree
+     - 17:08 (16 min)
+     - 115 clock gates, 1,066 copies (build C: 1,083)
+   * - global route
+     - 17:29 (21 min)
+     - -49.6 ps setup, +10.0 ps hold (build C: -59.7 ps and +10.0 ps)
+   * - detailed route
+     - 18:56 (1 h 26 min)
+     - 34,203 violations after the first pass (build C: 34,817), 0 at the end, 34.7 GB at its peak, 14 threads
+   * - final stage
+     - 19:04
+     -
+   * - threshold-voltage swaps
+     - 19:15
+     - -63.6 ps setup and -3.3 ps hold on the flow's extraction before them, 1,245 swaps, -43.8 ps setup after them in
+       the stage's own reading
+   * - timing ECO, placement part
+     - 19:38
+     - port registers -30.8 to +28.6 ps about the mean at SS; 85 delay buffers for 515 early port registers, 1 clock
+       split; 1,895 cells added or resized, 3,831 nets touched
+   * - timing ECO, routing of the changed nets
+     - stopped at 20:08 (30 min)
+     - 4,713 violations after the first pass, 435 after the next; DRT-1231 at
+       ``u_decoder.u_assembly.u_stage.data_out[26]$_DFF_P_/SE``, a scan-enable pin that the ECO did not touch; the
+       retry with that pin's net unwired started at 20:08
+   * - timing ECO, routing retry
+     - 21:05 (57 min)
+     - 4,733 violations after the first pass, 0 at the end
+   * - timing ECO, V1 cut repair
+     - running at 21:40
+     - 232,056 router V1 cuts and 235,549 cells' own cuts read; 2 pairs under 25 nm (builds B and C: 4), both a
+       clock leaf's router cut 18.4 nm from a clock-gate copy's ``CLK`` cut; the 2 nets routed again from their
+       guides
+
+The build had not reached the polish, the flow's check, the ECO revision's layout or either sign-off run when this
+record was written, and the session's end stops it. Its stamps are kept in the clone's own ``build/``, so ``make
+signoff SIGNOFF_ARGS=--record`` in the same clone goes on from the last finished stage. No figure of this build has
+been judged by sign-off, and the project's own checks of ``make signoff`` (four-state, scan shift, clock report,
+floorplan check of both revisions, install runs) have not run on it. The ECO revision's floorplan check in ``make
+signoff-eco`` has not yet run on any database.
+
+The routed picture, ``18_routed.png``, is the base's database before the timing ECO (``6_final.odb``), M2 to M7.

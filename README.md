@@ -15,11 +15,17 @@ testbench in [doc/verification.rst](doc/verification.rst) and the runs in [runs/
 
 ## RTL freeze
 
-The RTL is frozen at tag `rtl-freeze`. The outline that 46% starting utilization gives is a die of 204.984 x
+The RTL is frozen at tag `rtl-freeze`, with one later change: the register port's acknowledge rises only while
+`reg_req` is high (commit de54ce9), for a testbench case in which a core reset in phase B let `reg_ack` rise after
+`reg_req` had dropped. The outline that 46% starting utilization gives is a die of 204.984 x
 162.000 um, 33,207 um2, with a core of 200.664 x 157.680 um. Later RTL changes need a reason from a report, a review
 finding or a failing test.
 
 ## Targets and results
+
+No database holds the register port change of commit de54ce9 yet. Every figure and release below is of the RTL
+before it, and the hand-off views in `build/handoff/` are written from such databases. Both revisions must be laid
+out again and signed off with the change (run record 18).
 
 Release 1.0 is commit fd5ac37, tagged `v1.0`. `make signoff SIGNOFF_ARGS=--record` ran once on a clean clone of
 that commit (run record 14, 88 minutes) and gave SIGNOFF PASS for both revisions: 28 checks pass for the base
@@ -105,7 +111,7 @@ copies none of its files.
 | `make four-state` | Icarus run in which no control output is unknown after reset |
 | `make ci-place` | synthesis, floorplan and global placement, then the placed-design checks, the floorplan check and `signoff run --early` |
 | `make place` | through detailed placement and timing repair |
-| `make signoff` | the whole flow to GDS with the timing ECO stages (threshold-voltage swaps, clock-net splits, slew, setup and hold repair with the changed nets routed again, last swaps), then the ECO revision's layout (`make eco-flops`), then `signoff run` of each revision, beside the four-state run, the scan shift through every chain, the clock report at three corners and the floorplan check on the base, and the scan shift and the four gate-level install runs on the ECO revision |
+| `make signoff` | the whole flow to GDS with the timing ECO stages (threshold-voltage swaps, clock-net splits, slew, setup and hold repair with the changed nets routed again, last swaps), then the ECO revision's layout (`make eco-flops`), then `signoff run` of each revision, beside the four-state run, the scan shift through every chain, the clock report at three corners and the floorplan check on the base, and the scan shift, the four gate-level install runs and the floorplan check on the ECO revision |
 | `make eco-layout`, `make eco-flops` | the ECO revision on the base's routed database: synthesis of the ECO RTL, the patch with its placement and repair, routing, gate swaps, GDS (`eco-layout`); then SLVT launch flops on setup misses that remain and the GDS again (`eco-flops`), in `build/flow_eco/` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of each routed revision in `build/handoff/`; `make handoff-revision HANDOFF_REVISION=NAME HANDOFF_DB=FOLDER` writes one |
 | `$PYTHON_EXE scripts/drc_windows.py FOLDER...` | the distinct drc windows that sign-off's drc runs (`--seed` draws others) drew, from their `drc` folders |
@@ -132,9 +138,10 @@ unwired for the next try).
 
 ## Open items
 
-- Release 1.0.1 is open: `make signoff SIGNOFF_ARGS=--record` run once on a clean checkout of the commit to be
-  tagged, with an empty `build/` (about 4 h on this machine), then the renewed `runs/signoff.csv`, the hand-off views
-  of both revisions, doc/integration.rst and the tag (run record 17).
+- The register port change (commit de54ce9) is in no laid-out database: `make signoff SIGNOFF_ARGS=--record` from
+  an empty `build/` must give SIGNOFF PASS for both revisions with the project's own checks, the ECO revision's
+  floorplan check among them, and then `make handoff` and doc/integration.rst must be renewed from that build (run
+  record 18 gives how far one such build has reached). Release 1.0.1 is not tagged.
 - Hold is +2.5 ps at FF in build B and +2.8 ps in build C, both revisions, against the 15 ps that the timing ECO
   repairs to on estimated wires; routing some 4,000 changed nets took 12.5 ps of it in build B.
 - The timing ECO's hold repair, the polish and the ECO layout's last swaps read both corners in one session with the
