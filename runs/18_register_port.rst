@@ -10,7 +10,7 @@ once then completed on that acknowledge and returned 0. The same commit makes ``
 check (utilization and SLVT share) on the ECO revision's final database.
 
 This run records the testbench case that shows the fault, and a build of the changed RTL from an empty ``build/``,
-which had not reached sign-off when this record was written.
+which stopped at the flow's own check before sign-off.
 
 Testbench
 ---------
@@ -93,16 +93,39 @@ detailed routing took 1 h 26 min, against 31 to 39 min for builds B and C, with 
      - 21:05 (57 min)
      - 4,733 violations after the first pass, 0 at the end
    * - timing ECO, V1 cut repair
-     - running at 21:40
+     - 21:46 (41 min)
      - 232,056 router V1 cuts and 235,549 cells' own cuts read; 2 pairs under 25 nm (builds B and C: 4), both a
        clock leaf's router cut 18.4 nm from a clock-gate copy's ``CLK`` cut; the 2 nets routed again from their
-       guides
+       guides, 0 pairs left
+   * - polish and the flow's check
+     - FAIL at 22:02
+     - 9 threshold-voltage swaps, among them ``port_clock_delay_56`` to ``BUFx4_ASAP7_75t_SL``; the timing ECO's stamp
+       was written before the check
 
-The build had not reached the polish, the flow's check, the ECO revision's layout or either sign-off run when this
-record was written, and the session's end stops it. Its stamps are kept in the clone's own ``build/``, so ``make
-signoff SIGNOFF_ARGS=--record`` in the same clone goes on from the last finished stage. No figure of this build has
-been judged by sign-off, and the project's own checks of ``make signoff`` (four-state, scan shift, clock report,
-floorplan check of both revisions, install runs) have not run on it. The ECO revision's floorplan check in ``make
-signoff-eco`` has not yet run on any database.
+.. code-block:: text
+
+   slow   clk      registers  14522  insertion  350.1 to  443.0 ps  mean  396.8 ps  skew  92.9 ps
+   slow   host_rd_in   registers     6  from mean  -46.7 to   +5.6 ps  spread  52.3 ps  FAIL
+   slow   host_rd_out  registers   530  from mean  -46.4 to  +17.5 ps  spread  63.9 ps  FAIL
+   slow   worst setup slack   +9.6 ps  pass
+   typical clk      registers  14522  insertion  251.1 to  327.6 ps  mean  277.1 ps  skew  76.4 ps
+   typical host_rd_in   registers     6  from mean  -18.7 to  +12.6 ps  spread  31.3 ps  pass
+   typical host_rd_out  registers   530  from mean  -18.4 to  +15.6 ps  spread  34.0 ps  pass
+   typical clock pins  15768  worst slew  47.1 ps at u_registers.u_capture_gate.u_cell/CLK  over 55 ps: 0  pass
+   fast   clk      registers  14522  insertion  188.5 to  259.5 ps  mean  209.2 ps  skew  71.0 ps
+   fast   host_rd_in   registers     6  from mean   -2.6 to  +14.8 ps  spread  17.4 ps  pass
+   fast   host_rd_out  registers   530  from mean   -9.5 to  +14.5 ps  spread  24.1 ps  pass
+   fast   worst hold slack   -2.6 ps  FAIL
+
+The check stops the build on ``host_rd_in`` and ``host_rd_out`` registers 46.7 and 46.4 ps before the mean ``clk``
+arrival at SS, against 30 ps allowed, and on -2.6 ps of hold at FF. At TT the same interfaces are within 18.7 ps
+and at FF within 9.5 ps, and ``clk`` skew is 92.9 ps at SS against 57.9 ps in build C. The earliest of these registers are the earliest ``clk`` sinks of the block at SS. The
+cause was not looked for: which leaves carry them, why SS spreads so much further than TT, and whether the polish's
+swap of ``port_clock_delay_56`` took part are open, as is the hold path at FF. ``make signoff`` ended after 5 h
+43 min with exit status 2.
+
+No sign-off run started, and neither the ECO revision's layout nor the project's own checks of ``make signoff`` ran.
+The stamps up to the timing ECO stand in the clone's own ``build/``, so ``make signoff`` in that clone begins again
+at the polish. The ECO revision's floorplan check in ``make signoff-eco`` has not yet run on any database.
 
 The routed picture, ``18_routed.png``, is the base's database before the timing ECO (``6_final.odb``), M2 to M7.

@@ -185,10 +185,10 @@ that of global routing from run 07 on.
      - 12,217
      - 83,181
    * - `18 <18_register_port.rst>`_
-     - GDS from an empty ``build/`` at de54ce9 (register port change), stopped in the timing ECO's routing when the session ended; no sign-off run
+     - GDS from an empty ``build/`` at de54ce9 (register port change), stopped at the flow's check on ``host_rd`` port registers 46.7 ps early at SS; no sign-off run; setup and hold from the flow's check
+     - +9.6
      - 
-     - 
-     - 
+     - -2.6
      - 0
      - 0
      - 

@@ -140,8 +140,10 @@ unwired for the next try).
 
 - The register port change (commit de54ce9) is in no laid-out database: `make signoff SIGNOFF_ARGS=--record` from
   an empty `build/` must give SIGNOFF PASS for both revisions with the project's own checks, the ECO revision's
-  floorplan check among them, and then `make handoff` and doc/integration.rst must be renewed from that build (run
-  record 18 gives how far one such build has reached). Release 1.0.1 is not tagged.
+  floorplan check among them, and then `make handoff` and doc/integration.rst must be renewed from that build. One
+  such build of de54ce9 stopped at the flow's check with `host_rd_in` and `host_rd_out` registers 46.7 ps before the
+  mean `clk` arrival at SS (30 ps allowed), `clk` skew of 92.9 ps at SS and -2.6 ps of hold at FF; the cause was not looked for (run record
+  18). Release 1.0.1 is not tagged.
 - Hold is +2.5 ps at FF in build B and +2.8 ps in build C, both revisions, against the 15 ps that the timing ECO
   repairs to on estimated wires; routing some 4,000 changed nets took 12.5 ps of it in build B.
 - The timing ECO's hold repair, the polish and the ECO layout's last swaps read both corners in one session with the
