@@ -54,8 +54,11 @@ if {[llength $stuck]} {
 
 # A split copy hung on a tree buffer's net loads it with a long wire. Behind clkbuf_4_13_0_clk_regs in run 12 that
 # took a port clock buffer's input to 96.7 ps, and its two output registers to 45 ps after the mean arrival against
-# the 30 ps allowed. A port clock buffer (flow/port_clocks.tcl) whose input is over 90 ps at TT goes to SLVT with its
-# driver. Inner tree buffers reach 80 to 105 ps there too, but moving them would move whole subtrees.
+# the 30 ps allowed. A port clock buffer (flow/port_clocks.tcl) whose input is over 90 ps at TT goes to SLVT, and so
+# does its driver where that drives no other branch of the tree. A driver that also drives other tree buffers or
+# clock gates stays: an SLVT swap moves its whole subtree, and more at SS than at TT. In run record 18, swapping
+# clkbuf_2_2_0_clk_regs, a quarter of the tree, took four host_rd registers to 46.7 ps before the mean at SS and
+# hold to -2.6 ps at FF. Inner tree buffers reach 80 to 105 ps there too, and are left alone for the same reason.
 foreach cell [get_cells -quiet port_clock_*] {
   set master [get_property $cell ref_name]
   set pin [get_pins -of_objects $cell -filter "direction == input"]
@@ -67,12 +70,31 @@ foreach cell [get_cells -quiet port_clock_*] {
     continue
   }
   dict set drivers [get_full_name $cell] [regsub {_[RL]$} $master _SL]
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set driver_net [get_nets -of_objects $pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $driver_net -filter "direction == output"]]
   set driver_master [get_property $driver ref_name]
-  if {[regexp {^BUFx[0-9]+_ASAP7_75t_[RL]$} $driver_master]} {
-    dict set drivers [get_full_name $driver] [regsub {_[RL]$} $driver_master _SL]
+  set branches 0
+  foreach load [get_pins -of_objects $driver_net -filter "direction == input"] {
+    set load_cell [get_cells -of_objects $load]
+    if {[regexp {^(BUF|ICG)} [get_property $load_cell ref_name]] && ![string match port_clock_* [get_full_name $load_cell]]} {
+      incr branches
+    }
   }
-  utl::info FLW 1132 "[get_full_name $pin]: [format %.1f $slew] ps at TT, behind [get_full_name $driver]."
+  if {[regexp {^BUFx[0-9]+_ASAP7_75t_[RL]$} $driver_master] && $branches == 0} {
+    dict set drivers [get_full_name $driver] [regsub {_[RL]$} $driver_master _SL]
+    utl::info FLW 1132 "[get_full_name $pin]: [format %.1f $slew] ps at TT, behind [get_full_name $driver], swapped with it."
+  } else {
+    utl::info FLW 1132 "[get_full_name $pin]: [format %.1f $slew] ps at TT, behind [get_full_name $driver], which\
+      drives $branches other tree buffers or clock gates and stays."
+  }
+}
+
+# The swaps chosen so far are made in this session before the port registers are read, so that a register behind
+# a swapped port clock buffer is not given an SLVT leaf as well. Two SLVT drivers in series took four host_rd
+# registers from 18.9 ps after the mean at TT to 25.7 ps before it at SS (run record 18); with the port clock
+# buffer alone they read within 15 ps at SS, TT and FF.
+dict for {cell master} $drivers {
+  replace_cell [get_cells $cell] $master
 }
 
 # Port registers: the flow's check holds each within 25 ps of the mean arrival of clk at SS, TT and FF on this
@@ -101,7 +123,8 @@ foreach pin [port_register_pins] {
   set cell [get_cells -of_objects $driver]
   set master [get_property $cell ref_name]
   set swap [regsub {_[RL]$} $master _SL]
-  if {[regexp {^(BUFx[0-9]+|ICGx[0-9a-zA-Z]+)_ASAP7_75t_[RL]$} $master] && [[ord::get_db] findMaster $swap] ne "NULL"} {
+  if {[regexp {^(BUFx[0-9]+|ICGx[0-9a-zA-Z]+)_ASAP7_75t_[RL]$} $master] && $swap ne $master &&
+    [[ord::get_db] findMaster $swap] ne "NULL"} {
     dict set drivers [get_full_name $cell] $swap
     incr port_late
     utl::info FLW 1137 "Port register [get_full_name $pin]: [format %+.1f $offset] ps at TT, leaf [get_full_name $cell]."
