@@ -100,7 +100,7 @@ dict for {net unused} $eco_input_nets {
     dict set repair_cells [$driver getInst] 1
   }
 }
-eco_hold_except $repair_cells $eco_cone_nets
+eco_hold_except $repair_cells $eco_cone_nets 1
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,buffer" -skip_pin_swap -skip_gate_cloning \
   -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp -verbose

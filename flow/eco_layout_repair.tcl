@@ -86,13 +86,27 @@ proc eco_find_cone {} {
     [dict size $eco_input_nets] input nets and [dict size $eco_endpoints] register and macro pins."
 }
 
-# Holds every cell and net outside the given ones, for the resizer.
-proc eco_hold_except {cells nets} {
+# Holds every cell and net outside the given ones, for the resizer. With free_loads set, registers, clock gates and
+# macros with an input on one of the given nets stay free: the resizer stops with an error (RSZ-3006) rather than
+# skip a buffer in front of a held pin, as on a long scan hop from a new flop to a held register's SI pin (193 um in
+# run record 18). None of them can be resized, since every scan flop and clock gate is a dont-use cell and a macro has
+# no other size; their other nets stay held.
+proc eco_hold_except {cells nets {free_loads 0}} {
   global eco_held
   set eco_held {}
   set block [ord::get_db_block]
+  set free [dict create]
+  if {$free_loads} {
+    dict for {net unused} $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![eco_is_gate [$iterm getInst]]} {
+          dict set free [$iterm getInst] 1
+        }
+      }
+    }
+  }
   foreach inst [$block getInsts] {
-    if {![dict exists $cells $inst] && ![$inst isDoNotTouch]} {
+    if {![dict exists $cells $inst] && ![dict exists $free $inst] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend eco_held $inst
     }
