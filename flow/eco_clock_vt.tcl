@@ -135,6 +135,98 @@ foreach pin [port_register_pins] {
 }
 utl::info FLW 1139 "Mean clk arrival [format %.1f $mean] ps at TT; $port_late late port registers get an SLVT leaf."
 
+# Every clk register: sign-off holds each within 50 ps of the mean arrival at every corner, and the flow's check within
+# 45. A register more than 35 ps after the mean at TT gets an SLVT driver on its leaf, and one still that late the
+# leaf's own driver as well. A driver is swapped only where its subtree holds no port register and no register more
+# than 10 ps before the mean, since the swap takes the whole subtree earlier, by more at SS and FF than at TT. In run
+# record 18 two leaves under clkbuf_4_9_0_clk_regs reached +63.3 ps at TT and +68.6 ps at SS; with both leaves and
+# that buffer at SLVT every register read within 36.2 ps of the mean at SS, TT and FF.
+proc subtree_register_pins {inst} {
+  set pins {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        set load_master [[$load_inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $load_master]} {
+          lappend pins [sta::find_pin "[$load_inst getName]/[[$load getMTerm] getName]"]
+        } elseif {[regexp {^(BUF|ICG)} $load_master]} {
+          lappend queue $load_inst
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+dict for {cell master} $drivers {
+  replace_cell [get_cells $cell] $master
+}
+set port_names [dict create]
+foreach pin [port_register_pins] {
+  dict set port_names [get_full_name $pin] 1
+}
+set register_pins [clk_register_pins [all_registers -clock clk -cells]]
+set register_late 0
+foreach level {leaf parent} {
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $register_pins {mid_arrival $pin}]] / [llength $register_pins]}]
+  set candidates [dict create]
+  foreach pin $register_pins {
+    set offset [expr {[mid_arrival $pin] - $mean}]
+    if {$offset <= 35.0} {
+      continue
+    }
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {$level eq "parent"} {
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $input] > 1} {
+        set input [get_pins [get_full_name $cell]/CLK]
+      }
+      set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    }
+    if {![dict exists $candidates [get_full_name $cell]] || $offset > [lindex [dict get $candidates [get_full_name $cell]] 2]} {
+      dict set candidates [get_full_name $cell] [list $cell [get_full_name $pin] $offset]
+    }
+  }
+  dict for {name candidate} $candidates {
+    lassign $candidate cell pin_name offset
+    set master [get_property $cell ref_name]
+    set swap [regsub {_R$} $master _SL]
+    if {![regexp {^(BUFx[0-9]+|ICGx[0-9a-zA-Z]+)_ASAP7_75t_R$} $master] || [[ord::get_db] findMaster $swap] eq "NULL"} {
+      utl::warn FLW 1191 "Register $pin_name is [format %.1f $offset] ps after the mean at TT behind $name ($master),\
+        which has no SLVT swap here."
+      continue
+    }
+    set subtree [subtree_register_pins [sta::sta_to_db_inst $cell]]
+    if {![llength $subtree]} {
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap pin $subtree {expr {[mid_arrival $pin] - $mean}}]]
+    set ports [llength [lmap pin $subtree {if {[dict exists $port_names [get_full_name $pin]]} {set pin} else continue}]]
+    if {$ports > 0 || $earliest < -10.0} {
+      utl::warn FLW 1192 "Register $pin_name is [format %.1f $offset] ps after the mean at TT behind $name, whose\
+        [llength $subtree] registers include $ports port registers and reach [format %+.1f $earliest] ps, so it stays."
+      continue
+    }
+    replace_cell $cell $swap
+    dict set drivers $name $swap
+    incr register_late
+    utl::info FLW 1193 "Register $pin_name: [format %+.1f $offset] ps at TT, $level $name to SLVT\
+      ([llength $subtree] registers, the earliest [format %+.1f $earliest] ps)."
+  }
+}
+utl::info FLW 1194 "$register_late clock drivers of late registers get SLVT."
+
 set out [open $::env(RESULTS_DIR)/7_eco_clock_swaps.txt w]
 dict for {cell master} $drivers {
   puts $out [list $cell $master]

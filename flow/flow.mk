@@ -185,15 +185,17 @@ clock-report:
 	for corner in $(CLOCK_CORNERS); do \
 		$(LATE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(CLOCK_STEM)_$$corner \
 			CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CORNERS=$$corner CLOCK_PORT_LIMIT=$(CLOCK_PORT_LIMIT) \
-			CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_TIMING=$(CLOCK_TIMING) || status=1; \
+			CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_REGISTER_LIMIT=$(CLOCK_REGISTER_LIMIT) \
+			CLOCK_TIMING=$(CLOCK_TIMING) || status=1; \
 	done; \
 	exit $$status
 
 # The flow's check of a final database, 5 ps inside sign-off's limits: clock pins of registers, clock gates and SRAMs
-# at most 55 ps at TT, port registers within 25 ps of the mean arrival at SS, TT and FF, and no negative setup at SS
-# or hold at FF, all on the flow's extraction.
+# at most 55 ps at TT, port registers within 25 ps of the mean arrival at SS, TT and FF, every register within 45 ps
+# of it, and no negative setup at SS or hold at FF, all on the flow's extraction.
 check-clocks:
-	$(MAKE) -f $(FLOW_DIR)/flow.mk clock-report CLOCK_PORT_LIMIT=25 CLOCK_SLEW_LIMIT=55 CLOCK_TIMING=1
+	$(MAKE) -f $(FLOW_DIR)/flow.mk clock-report CLOCK_PORT_LIMIT=25 CLOCK_SLEW_LIMIT=55 CLOCK_REGISTER_LIMIT=45 \
+		CLOCK_TIMING=1
 
 # continuous integration: through global placement, then the checks
 ci-place: global_place

@@ -65,6 +65,21 @@ foreach clock {clk reg_clk} {
   set last [lindex $sorted end]
   puts [format "%-6s %-8s registers %6d  insertion %6.1f to %6.1f ps  mean %6.1f ps  skew %5.1f ps" \
     $corner $clock [llength $arrivals] $first $last $mean($clock) [expr {$last - $first}]]
+  set spread($clock) [list [expr {$first - $mean($clock)}] [expr {$last - $mean($clock)}]]
+}
+
+# Every register within CLOCK_REGISTER_LIMIT of its clock's mean arrival: sign-off holds all clk registers to 50 ps of
+# it, and the flow's check to 45, so that a build that misses stops before sign-off.
+if {[info exists ::env(CLOCK_REGISTER_LIMIT)] && $::env(CLOCK_REGISTER_LIMIT) ne ""} {
+  foreach clock [array names spread] {
+    lassign $spread($clock) early late
+    set worst [expr {max(-$early, $late)}]
+    puts [format "%-6s %-8s registers from mean %+6.1f to %+6.1f ps  %s" $corner $clock $early $late \
+      [expr {$worst > $::env(CLOCK_REGISTER_LIMIT) ? "FAIL" : "pass"}]]
+    if {$worst > $::env(CLOCK_REGISTER_LIMIT)} {
+      fail "a $clock register is [format %.1f $worst] ps from the mean arrival at $corner"
+    }
+  }
 }
 
 # port registers of each interface against the mean arrival of their clock
