@@ -121,6 +121,58 @@ if {$step eq "choose"} {
     }
   }
   report_check_types -max_slew -violators -corner slow
+
+  # Hold misses that the layout's gate swaps made: a gate that flow/eco_layout_polish.tcl took to SLVT on a failing
+  # hold path goes back to its own master where setup keeps the margin. On run record 18's ECO revision the swap of
+  # _057717_ took the dictionaries' addr_in[1] pins from +2.1 to -3.7 ps at FF.
+  set polish_swaps [dict create]
+  set in [open $::env(RESULTS_DIR)/7_eco_layout_swaps.txt]
+  while {[gets $in line] >= 0} {
+    lassign [split [string trim $line] " "] name old new
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      dict set polish_swaps $inst [list $old $new]
+    }
+  }
+  close $in
+  set tried [dict create]
+  while {[sta::worst_slack_cmd min] < 0} {
+    set candidates {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {[llength $cell] == 1 && [dict exists $polish_swaps [sta::sta_to_db_inst $cell]]} {
+          lappend candidates [get_full_name $cell]
+        }
+      }
+    }
+    set reverted 0
+    foreach name [lsort -unique $candidates] {
+      set cell [get_cells $name]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[dict exists $tried $inst]} {
+        continue
+      }
+      dict set tried $inst 1
+      lassign [dict get $polish_swaps $inst] old new
+      if {[get_property $cell ref_name] ne $new} {
+        continue
+      }
+      set hold [sta::worst_slack_cmd min]
+      replace_cell $cell $old
+      if {[sta::worst_slack_cmd max] < $margin * 1e-12 || [sta::worst_slack_cmd min] <= $hold} {
+        replace_cell $cell $new
+        utl::info FLW 1185 "$name kept at $new."
+      } else {
+        incr reverted
+        utl::info FLW 1186 "$name back to $old for hold: [format %.1f [expr {$hold * 1e12}]] to\
+          [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
+      }
+    }
+    if {!$reverted} {
+      break
+    }
+  }
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
