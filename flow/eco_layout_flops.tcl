@@ -123,8 +123,10 @@ if {$step eq "choose"} {
   report_check_types -max_slew -violators -corner slow
 
   # Hold misses that the layout's gate swaps made: a gate that flow/eco_layout_polish.tcl took to SLVT on a failing
-  # hold path goes back to its own master where setup keeps the margin. On run record 18's ECO revision the swap of
-  # _057717_ took the dictionaries' addr_in[1] pins from +2.1 to -3.7 ps at FF.
+  # hold path goes back to its own master and is held, and setup is repaired again by swaps elsewhere. The attempt
+  # stands where setup keeps the margin and hold improves, and is undone otherwise. On run record 18's ECO revision
+  # the swap of _057717_ took the dictionaries' addr_in[1] pins from +2.1 to -3.7 ps at FF, and its setup path needed
+  # more than that gate alone.
   set polish_swaps [dict create]
   set in [open $::env(RESULTS_DIR)/7_eco_layout_swaps.txt]
   while {[gets $in line] >= 0} {
@@ -159,14 +161,28 @@ if {$step eq "choose"} {
         continue
       }
       set hold [sta::worst_slack_cmd min]
+      set masters [dict create]
+      foreach other [$block getInsts] {
+        dict set masters $other [[$other getMaster] getName]
+      }
       replace_cell $cell $old
+      set_dont_touch $cell
+      repair_timing -setup -setup_margin $margin -sequence vt_swap -skip_last_gasp
+      unset_dont_touch $cell
       if {[sta::worst_slack_cmd max] < $margin * 1e-12 || [sta::worst_slack_cmd min] <= $hold} {
-        replace_cell $cell $new
-        utl::info FLW 1185 "$name kept at $new."
+        utl::info FLW 1185 "$name kept at $new: with it at $old and setup repaired, setup\
+          [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold\
+          [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
+        foreach other [$block getInsts] {
+          if {[[$other getMaster] getName] ne [dict get $masters $other]} {
+            replace_cell [get_cells [$other getName]] [dict get $masters $other]
+          }
+        }
       } else {
         incr reverted
-        utl::info FLW 1186 "$name back to $old for hold: [format %.1f [expr {$hold * 1e12}]] to\
-          [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
+        utl::info FLW 1186 "$name back to $old for hold, setup repaired: hold [format %.1f [expr {$hold * 1e12}]] to\
+          [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps, setup\
+          [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps."
       }
     }
     if {!$reverted} {
