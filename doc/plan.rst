@@ -374,8 +374,8 @@ The cell area was estimated at 7,800 um2 and the macros take 4,565 um2 (four of 
 42.0 um). At 46% utilization that gives a core of about 26,900 um2, near 188 by 144 um at 1.3 to 1. The north row of
 macros then needs 4 x 16.72 + 8.36 um plus three channels of 14 um, one for each encode pair and one in front of the
 sample table, which is 117 um of the 125 um of the western two thirds. The south row needs 4 x 8.36 um plus two
-channels of 14 um, 61 um of the 94 um of the western half. The outline is recomputed from the first synthesis and
-frozen at RTL freeze.
+channels of 14 um, 61 um of the 94 um of the western half. The outline is recomputed from each synthesis, and the
+die area is held to the 33,210 um2 that the outline of RTL freeze set.
 
 Utilization is the standard-cell and macro area over the core area, with filler cells left out.
 ``scripts/check_floorplan.py`` holds each figure at its own stage:
@@ -436,7 +436,7 @@ tracks. M8 and M9 are 2.0 um wide, the widest allowed. At 0.4 ohm a square they 
 bumps, so their pitch was derived from the sign-off drop analysis of run 10's routed layout with the grid rebuilt
 (run 11's record). At a pair pitch of 16 um the drop was 2.3% on VDD and 4.2% on VSS, and at 8 um 1.3% and 1.9%.
 The pitch is 8 um, which leaves 1.1% of margin on VSS, the worse rail, and puts two straps of each rail under every
-pad wherever the lane lands under the bump array. Eight lanes of 204.984 um do not repeat on the 40 um bump pitch,
+pad wherever the lane lands under the bump array. Eight lanes of 205.848 um do not repeat on the 40 um bump pitch,
 and with the bumps shifted by half their pitch the drop was 1.3% and 1.4%. The worst points are the dictionary and
 encode-table macros in the west corners, furthest from the bumps. Doubling the M5 straps over the macros, and with
 them the via cuts to the macros' M4 pins and to M6, changed the drop by less than 0.05%, so the drop there is in the

@@ -119,13 +119,226 @@ detailed routing took 1 h 26 min, against 31 to 39 min for builds B and C, with 
 
 The check stops the build on ``host_rd_in`` and ``host_rd_out`` registers 46.7 and 46.4 ps before the mean ``clk``
 arrival at SS, against 30 ps allowed, and on -2.6 ps of hold at FF. At TT the same interfaces are within 18.7 ps
-and at FF within 9.5 ps, and ``clk`` skew is 92.9 ps at SS against 57.9 ps in build C. The earliest of these registers are the earliest ``clk`` sinks of the block at SS. The
-cause was not looked for: which leaves carry them, why SS spreads so much further than TT, and whether the polish's
-swap of ``port_clock_delay_56`` took part are open, as is the hold path at FF. ``make signoff`` ended after 5 h
-43 min with exit status 2.
+and at FF within 9.5 ps, and ``clk`` skew is 92.9 ps at SS against 57.9 ps in build C. ``make signoff`` ended after
+5 h 43 min with exit status 2, before any sign-off run, the ECO revision's layout or the project's own checks.
 
-No sign-off run started, and neither the ECO revision's layout nor the project's own checks of ``make signoff`` ran.
-The stamps up to the timing ECO stand in the clone's own ``build/``, so ``make signoff`` in that clone begins again
-at the polish. The ECO revision's floorplan check in ``make signoff-eco`` has not yet run on any database.
+The cause
+---------
 
-The routed picture, ``18_routed.png``, is the base's database before the timing ECO (``6_final.odb``), M2 to M7.
+The four early registers are ``u_decoder.u_output.freeze``, ``out_flags[0]``, ``out_flags[1]`` and ``out_valid``, all
+on the leaf ``clkbuf_leaf_129_clk_regs``, below the port clock copy ``port_clock_split_0``, which hangs on the net of
+the tree buffer ``clkbuf_2_2_0_clk_regs``. The polish's clock stage (``flow/eco_clock_vt.tcl``) read at TT:
+
+- ``port_clock_split_0/A`` at 115.9 ps of slew, over its 90 ps rule, so it listed the copy and its driver
+  ``clkbuf_2_2_0_clk_regs``, a level-2 tree buffer over a quarter of the tree, for SLVT;
+- the four registers 18.7 to 18.9 ps after the mean, over its 18 ps rule, so it listed their leaf
+  ``clkbuf_leaf_129_clk_regs`` for SLVT as well, on timing read before the first two swaps.
+
+The three swaps lie in series above the four registers, and an SLVT buffer gains more at SS than at TT. The swap of
+``clkbuf_2_2_0_clk_regs`` moved its whole subtree, which set the hold miss at FF. The clock report was run again on
+the same database and extraction with swaps undone in the session (``replace_cell``, which keeps the pins and wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - swaps undone
+     - ``host_rd`` registers about the mean, SS / TT / FF (ps)
+     - ``clk`` skew at SS (ps)
+     - setup at SS, hold at FF (ps)
+   * - none (the database as checked)
+     - -46.7 to +17.5 / -18.7 to +15.6 / -9.5 to +14.8
+     - 92.9
+     - +9.6, -2.6
+   * - ``clkbuf_2_2_0_clk_regs``
+     - -26.0 to +17.0 at SS
+     - 104.9
+     - +9.6, +4.3
+   * - ``clkbuf_2_2_0_clk_regs`` and ``clkbuf_leaf_129_clk_regs``
+     - -14.0 to +17.0 / -10.3 to +15.3 / -9.7 to +14.6
+     - 104.9
+     - +9.6, +8.6
+   * - ``clkbuf_2_2_0_clk_regs`` and ``port_clock_split_0``
+     - -11.9 to +17.0 / -10.3 to +15.3 / -9.7 to +16.3
+     - 104.8
+     - +9.6, +10.4
+
+Commit 684f1ae changes the clock stage in two ways. A port clock copy over the slew rule goes to SLVT alone where its
+driver also drives other tree buffers or clock gates (``clkbuf_2_2_0_clk_regs`` drives four). The swaps chosen for
+clock pins and port clock copies are made in the session before the port registers are read, so that a register
+behind a swapped copy is judged on its new arrival and gets no second SLVT driver.
+
+The polish, first correction
+----------------------------
+
+In the same clone at 684f1ae, ``make signoff SIGNOFF_ARGS=--record`` started again at 22:44 and ran from the polish,
+since only the polish stage's inputs changed. The clock stage listed ``port_clock_split_0`` alone for its slew
+(``clkbuf_2_2_0_clk_regs`` "drives 4 other tree buffers or clock gates and stays"), and the five port clock delay
+buffers of late ``pass_out`` registers, 6 drivers in all; the polish's setup repair added one gate swap, 7 swaps in
+all. The check passed at 22:59:
+
+.. code-block:: text
+
+   slow   clk      registers  14522  insertion  360.9 to  465.9 ps  mean  397.2 ps  skew 104.9 ps
+   slow   host_rd_in   registers     6  from mean  -14.0 to   +5.2 ps  spread  19.1 ps  pass
+   slow   host_rd_out  registers   530  from mean  -13.7 to  +17.0 ps  spread  30.7 ps  pass
+   slow   pass_out     registers   576  from mean  -18.9 to  +23.2 ps  spread  42.1 ps  pass
+   slow   worst setup slack   +9.6 ps  pass
+   typical clk      registers  14522  insertion  251.1 to  340.6 ps  mean  277.3 ps  skew  89.5 ps
+   typical clock pins  15768  worst slew  47.1 ps at u_registers.u_capture_gate.u_cell/CLK  over 55 ps: 0  pass
+   fast   clk      registers  14522  insertion  188.5 to  267.1 ps  mean  209.3 ps  skew  78.6 ps
+   fast   worst hold slack   +8.6 ps  pass
+
+The four registers of the cause read -14.0 to -13.7 ps about the mean at SS, +0.5 to +0.8 ps at TT and +9.2 to +9.5
+ps at FF (the clock report with each register printed, on the final database). ``clk`` skew is 104.9 ps at SS,
+against 57.9 ps in build C. The latest registers are in the subtree of
+``clkbuf_2_2_0_clk_regs``, which the first polish had taken 22.9 ps earlier. Neither the flow nor sign-off limits the
+skew itself; the port registers, clock pins, setup and hold that they limit pass.
+
+Sign-off finds a late subtree
+-----------------------------
+
+The base's sign-off run of that ``make signoff`` (23:00 to 00:40, six cores) passed 26 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed, 4824 s
+           fail port_skew/func/SS/clk: 0.068645 ns (at most 0.05), u_decoder.u_assembly.hold_valid$_SDFF_PN0_/CLK at 0.4659, mean 0.3972; 14 of 14522 port registers over
+           fail port_skew/func/TT/clk: 0.063266 ns (at most 0.05), u_decoder.u_assembly.hold_valid$_SDFF_PN0_/CLK at 0.3406, mean 0.2773; 14 of 14522 port registers over
+           fail port_skew/func/FF/clk: 0.057748 ns (at most 0.05), u_decoder.u_assembly.hold_valid$_SDFF_PN0_/CLK at 0.2671, mean 0.2093; 14 of 14522 port registers over
+   SIGNOFF FAIL mcl_lane (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off holds every ``clk`` register, not only those of the interfaces, within 50 ps of the mean arrival. The 14
+registers are the nine of ``clkbuf_leaf_130_clk_regs`` and the five of ``clkbuf_leaf_131_clk_regs``, both below
+``clkbuf_4_9_0_clk_regs`` in the subtree of ``clkbuf_2_2_0_clk_regs``. They were as late before the polish. The
+first polish's swap of ``clkbuf_2_2_0_clk_regs`` had taken the latest register to +46.2 ps at SS, and the ``host_rd``
+registers of the same subtree to -46.7 ps. The flow's check judged the interfaces' registers only, so it let the
+database pass. The ECO revision's layout had started on this base and was stopped.
+
+The clock report with swaps made in the session (SS / TT / FF, every ``clk`` register about the mean):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SLVT drivers added
+     - earliest and latest register (ps)
+     - hold at FF (ps)
+   * - none
+     - -36.3 to +68.7 / -26.2 to +63.3 / -20.8 to +57.8
+     - +8.6
+   * - ``clkbuf_4_9_0_clk_regs``
+     - -36.2 to +36.3 / -26.2 to +42.9 / -20.8 to +45.3
+     - +8.7
+   * - ``clkbuf_4_9_0_clk_regs``, ``clkbuf_leaf_130_clk_regs``, ``clkbuf_leaf_131_clk_regs``
+     - -36.2 to +25.3 / -26.1 to +29.8 / -20.8 to +32.8
+     - +8.7
+
+Commit 8deac9c adds a rule to the polish's clock stage. A ``clk`` register more than 35 ps after the mean at TT gets
+an SLVT driver on its leaf, and one still that late the leaf's own driver as well, where that buffer's subtree holds
+no port register and no register more than 10 ps early. The flow's check now holds every register within 45 ps of
+the mean at each corner. Given a limit of 30 ps on the final base database, the check fails as it should
+(``slow   clk      registers from mean  -36.2 to  +25.4 ps  FAIL``).
+
+The polish, second correction
+-----------------------------
+
+At 8deac9c the polish ran again from the repaired database (00:49 to 01:03). The clock stage swapped the two late
+leaves and ``clkbuf_leaf_77_clk_regs`` (11 registers at +44.5 ps at TT), then ``clkbuf_4_9_0_clk_regs`` (25 registers,
+the earliest +27.9 ps), besides the six drivers of before; with two gate swaps of the setup repair, 12 swaps in all.
+The check passed:
+
+.. code-block:: text
+
+   slow   clk      registers  14522  insertion  360.9 to  422.5 ps  mean  397.1 ps  skew  61.5 ps
+   slow   clk      registers from mean  -36.2 to  +25.4 ps  pass
+   slow   host_rd_out  registers   530  from mean  -13.5 to  +17.1 ps  spread  30.6 ps  pass
+   slow   pass_out     registers   576  from mean  -18.8 to  +23.3 ps  spread  42.1 ps  pass
+   slow   worst setup slack   +9.6 ps  pass
+   typical clk      registers from mean  -26.1 to  +29.9 ps  pass
+   typical clock pins  15768  worst slew  47.1 ps at u_registers.u_capture_gate.u_cell/CLK  over 55 ps: 0  pass
+   fast   clk      registers from mean  -20.8 to  +32.8 ps  pass
+   fast   worst hold slack   +8.7 ps  pass
+
+The ECO revision
+----------------
+
+The first ECO layout on this build's base, in the ``make signoff`` that started at 22:44, stopped in the patch's slew
+repair:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_decoder.g_dictionary\[0\].u_arbiter.freeze$_SDFF_PN0_/SI' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net eco_net_58
+
+The new flops of the install starvation counter joined chain 3 ahead of that freeze flop, 193.3 um from it, and the
+repair holds every cell outside the changed logic. ``repair_design`` stops on a held load pin rather than skip it.
+Commit 617cec1 leaves free, for the slew and setup repair, the registers, clock gates and macros with an input on a net
+of the changed logic; none of them can be resized, and their other nets stay held. The next ECO layout, on the first
+base, was killed by the kernel for memory in its routing beside the base's sign-off run and a hand-off run, and the
+one after it was stopped when sign-off found the base's late subtree.
+
+On the base of the second polish, ``make eco-flops`` (01:03 to 02:48, with the base's sign-off run beside it until
+01:43, when that run was stopped to leave the routing its memory):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - synthesis of the ECO RTL
+     - 5 min
+     -
+   * - patch, placement and repair (``flow/eco_layout.tcl``)
+     - 16 min
+     - the patch added 89 cells and removed 62; the repair added 42, removed 7, resized 21 and moved 23. Changed
+       logic -492.9 ps setup before the repair and -188.0 ps after it on estimated wires (at
+       ``u_rebuild.g_next[11].u_next_gate.u_cell_clone3/ENA``), +17.0 ps hold
+   * - detailed routing of the changed nets
+     - 53 min, 34.4 GB at most
+     - 1,165, 90, 64 and 0 violations; passed on the first try
+   * - V1 cut repair, final report, gate swaps, GDS
+     - 26 min
+     - 0 pairs; -161.4 ps setup before the swaps and +9.4 ps after 14 of them, among them the patch's
+       ``eco_cell_20`` and ``eco_cell_23`` and ``_057717_``; hold -3.7 ps (FLW-1140)
+   * - launch flop stage and the flow's check
+     - FAIL at 02:48
+     - ``hold28953`` to SLVT for slew; ``fast   worst hold slack   -3.7 ps  FAIL``
+
+The hold path runs from ``u_rebuild.g_next[12].next[1]`` through ``_057717_``, which the gate swaps had taken to SLVT
+for a setup path, to ``addr_in[1]`` of three dictionary macros (-3.7, -2.2 and -1.0 ps at FF). Setting that gate back
+alone left setup under 2 ps. Commits 78f1152 and 1d73bc5 give the launch flop stage a hold step: a gate of the gate
+swaps on a failing hold path goes back to its own master and is held, setup is repaired again by swaps elsewhere,
+and the attempt stands only where setup keeps 2 ps and hold improves.
+
+Sign-off
+--------
+
+Both sign-off runs and the project's own checks ran in the clone as the pieces of ``make signoff``: the base's from
+02:27, once the ECO layout's routing had ended, and the ECO revision's from 03:20 by ``make signoff-eco
+SIGNOFF_ARGS=--record`` after its launch flop stage had run again at 1d73bc5 (hold +2.1 ps with ``_057717_`` back at
+RVT and three swaps elsewhere; the flow's check +9.4 ps setup, +4.4 ps hold, 53.9 ps at most on clock pins at TT).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 762 s
+   PASS  drc          3 of 3 items passed, 4010 s
+   PASS  clocks       16 of 16 items passed, 4146 s
+   PASS  gatesim      24 of 24 items passed, 5145 s
+   SIGNOFF PASS mcl_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        36 of 36 items passed, 614 s
+   PASS  drc          3 of 3 items passed, 4381 s
+   PASS  clocks       16 of 16 items passed, 4063 s
+   SIGNOFF PASS mcl_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Sign-off read +9.56 ps of setup at SS and +2.29 ps of hold (at SS; +8.73 ps at FF) in the base, every ``clk``
+register within 36.2 ps of the mean (at SS), 33.4 ps at most on register clock pins at TT, 2.18% and 1.92% of static
+drop and 70.9 mW. Four-state, the scan shift of the base (16 chains), the clock report at SS, TT and FF and the
+floorplan check (53.5% after routing, 81,974 cells, 23.8% SLVT) passed. In the ECO revision sign-off read +9.45 ps of setup
+and +2.12 ps of hold (+4.39 ps at FF), every ``clk`` register within 36.0 ps of the mean, 53.9 ps at most on register
+clock pins at TT (``u_decoder.install_wait_count[1]``), 2.18% and 1.92% of drop and 70.9 mW. Its frozen check found
+no change of outline, ports, pins, pin order or clock tree, and counted 131 cells added, 69 removed, 22 resized and 17
+moved, and 425 nets routed again. The scan shift of the ECO revision (chain 3 of 974 flops, chain 4 of 967), its four
+gate-level install runs (read latency 21 cycles during installs) and its floorplan check (53.6%, 82,036 cells, 23.8%
+SLVT) passed.
+
+The routed picture, ``18_routed.png``, is the base's final database after the second polish, M2 to M7.

@@ -185,11 +185,11 @@ that of global routing from run 07 on.
      - 12,217
      - 83,181
    * - `18 <18_register_port.rst>`_
-     - GDS from an empty ``build/`` at de54ce9 (register port change), stopped at the flow's check on ``host_rd`` port registers 46.7 ps early at SS; no sign-off run; setup and hold from the flow's check
+     - GDS from an empty ``build/`` at de54ce9 (register port change); the polish corrected twice (684f1ae, 8deac9c) and the ECO layout's repair and last swaps (617cec1, 1d73bc5); base SIGNOFF PASS, ECO revision SIGNOFF PASS (+9.45 ps setup, +2.12 ps hold)
      - +9.6
-     - 
-     - -2.6
+     - 0
+     - +2.3
      - 0
      - 0
-     - 
-     - 
+     - 12,093
+     - 81,974

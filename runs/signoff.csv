@@ -5,35 +5,35 @@ mcl_lane,bench_read_latency_cycles,20
 mcl_lane,bench_rebuild_cycles,1950
 mcl_lane,bench_rebuild_read_latency_cycles,534
 mcl_lane,bench_write_cycles_per_line,8
-mcl_lane,cell_area_um2,12094.1
-mcl_lane,core_area_um2,31640.7
-mcl_lane,die_area_um2,33207.4
+mcl_lane,cell_area_um2,12093
+mcl_lane,core_area_um2,31341.6
+mcl_lane,die_area_um2,32902.7
 mcl_lane,excepted_endpoints,188
 mcl_lane,exceptions,7
-mcl_lane,hold_slack_ns,0.005422
+mcl_lane,hold_slack_ns,0.002293
 mcl_lane,max_delays_ns,1
 mcl_lane,period_ns,1
-mcl_lane,power_mw,70.001
-mcl_lane,setup_slack_ns,0.00261
-mcl_lane,synth_cells,66864
-mcl_lane,timed_endpoints,80425
-mcl_lane,wire_length_um,777421
+mcl_lane,power_mw,70.8717
+mcl_lane,setup_slack_ns,0.009562
+mcl_lane,synth_cells,65566
+mcl_lane,timed_endpoints,80821
+mcl_lane,wire_length_um,767213
 mcl_lane_eco,bench_encoder_freeze_cycles,521
 mcl_lane_eco,bench_read_cycles_per_line,8
 mcl_lane_eco,bench_read_latency_cycles,20
 mcl_lane_eco,bench_rebuild_cycles,2940
 mcl_lane_eco,bench_rebuild_read_latency_cycles,21
 mcl_lane_eco,bench_write_cycles_per_line,8
-mcl_lane_eco,cell_area_um2,12099.4
-mcl_lane_eco,core_area_um2,31640.7
-mcl_lane_eco,die_area_um2,33207.4
+mcl_lane_eco,cell_area_um2,12102.5
+mcl_lane_eco,core_area_um2,31341.6
+mcl_lane_eco,die_area_um2,32902.7
 mcl_lane_eco,excepted_endpoints,188
 mcl_lane_eco,exceptions,7
-mcl_lane_eco,hold_slack_ns,0.00644
+mcl_lane_eco,hold_slack_ns,0.002117
 mcl_lane_eco,max_delays_ns,1
 mcl_lane_eco,period_ns,1
-mcl_lane_eco,power_mw,70.0214
-mcl_lane_eco,setup_slack_ns,0.00294
-mcl_lane_eco,synth_cells,66616
-mcl_lane_eco,timed_endpoints,80445
-mcl_lane_eco,wire_length_um,780707
+mcl_lane_eco,power_mw,70.8919
+mcl_lane_eco,setup_slack_ns,0.009449
+mcl_lane_eco,synth_cells,65771
+mcl_lane_eco,timed_endpoints,80841
+mcl_lane_eco,wire_length_um,770018
