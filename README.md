@@ -133,7 +133,8 @@ on six cores each, side by side for 33 minutes.
   no port register, and the flow's check at SS, TT and FF stops a build that still misses (run record 18).
 - Sign-off's drc draws 72 of 357 windows. On build C's base, its draw and eleven more (`--seed` 2 to 12) covered 262
   of the 357, with no judged marker (`scripts/drc_windows.py`, run record 17); the other 95, and all but 72 of the ECO
-  revision's, were not drawn, and on run 18 only sign-off's own 72 windows of each revision were drawn. The flow's V1
+  revision's, were not drawn, and on run 18 only sign-off's own 68 of the die's 336 windows of each revision were
+  drawn. The flow's V1
   check reads the whole die, but for that one kind of pair only.
 - Margins are small: +9.56 ps setup and +2.29 ps hold in the base, +9.45 ps and +2.12 ps in the ECO revision
   (run 18). The decode loops' registers lack the flow's extra setup uncertainty that the lookahead's have.
@@ -144,6 +145,9 @@ on six cores each, side by side for 33 minutes.
   ps at TT, behind two tree leaves that took those copies in the timing ECO without being judged again; sign-off
   judges register clock pins only (run record 13). The flow now judges those leaves and every clock pin (run record
   15).
+- In run 18's timing models the ECO revision's `host_rd_valid` clock-to-output at SS is 637.2 ps against the base's
+  571.2 ps, while every other `host_rd` output is within 0.6 ps; sign-off's slack passes, and the cause was not looked
+  for (doc/integration.rst).
 - Surviving mutants (base 27 and 106, ECO 98 and 106) are listed with the reason that no output changes
   (doc/verification.rst).
 - The design has about 67,000 synthesized cells against the estimate of 50,000, at the smallest planned
