@@ -250,7 +250,8 @@ Register handshake
 
 The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The lane performs the
 access in the core domain and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The
-requester then drops ``reg_req``, and the lane drops ``reg_ack``. ``reg_ack`` rises only while ``reg_req`` is high.
+requester then drops ``reg_req``, and the lane drops ``reg_ack``. ``reg_ack`` rises only while ``reg_req`` is high,
+once for each request, and stays high until ``reg_req`` falls. A core reset in phase B is the only exception (Resets).
 Address, direction and write data must hold from the rise of ``reg_req`` until ``reg_ack`` rises. A read returns the
 register as it stood when the core performed the access. The four phases are named as follows.
 

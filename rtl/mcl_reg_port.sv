@@ -22,6 +22,7 @@ module mcl_reg_port (
   logic       blocked;
   logic       reset_first;
   logic       request_stale;
+  logic       request_last;
   logic       acknowledge_rise;
   logic       read_load;
   logic       read_clk;
@@ -77,19 +78,26 @@ module mcl_reg_port (
     end
   end
 
-  // A new request waits for the acknowledge of the last one to be seen low, and an acknowledge only counts while
-  // its request is still passed on, so a late acknowledge from a core reset is never taken for the next access.
+  // A request is passed on again only once request has been low on two edges and the acknowledge is then seen
+  // low. acknowledge_sync on an edge is the core's acknowledge as sampled two edges before, so that sample was
+  // taken no earlier than the edge on which request fell. An acknowledge that the core raised for the earlier
+  // request before it saw request fall is either in that sample, which holds the new request back, or has fallen
+  // before the next sample, since the core drops it within five clk cycles of the fall, inside one reg_clk cycle.
+  // It therefore never reaches acknowledge_sync while the new request is passed on.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      request <= 1'b0;
+      request      <= 1'b0;
+      request_last <= 1'b0;
     end else begin
-      request <= request_pin && !request_stale && !blocked && (request || !acknowledge_sync);
+      request      <= request_pin && !request_stale && !blocked &&
+                      (request || (!request_last && !acknowledge_sync));
+      request_last <= request;
     end
   end
 
-  // acknowledge to the requester: it rises only while reg_req is high at the port and was high on the two edges
-  // before, so that a late acknowledge from a core reset, which arrives at a time set by the core and not by the
-  // requester, never rises after reg_req has dropped and is never taken for a request raised again at once
+  // acknowledge to the requester: it rises only while request is passed on and reg_req is high at the port and on
+  // the edge before, so that an acknowledge that the core raises after a core reset never rises after reg_req has
+  // dropped
   assign acknowledge_rise = acknowledge_sync && !blocked && request && request_pin && reg_req && !reg_ack;
 
   always_ff @(posedge clk) begin
