@@ -57,6 +57,62 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 908 "$joined buffers joined the region of their neighbours."
 
+# A buffer tree that also serves other regions or no region, such as the scan enable's, joins nothing above, and a
+# branch of it that repair put deep inside a band then cannot be legalized out of the band (DPL-0036 on four
+# scan-enable buffers 31 um inside host_read). A buffer or inverter that stands inside a region therefore joins it
+# when that region holds every load below it, through the buffers and inverters that it drives. Those outside stay
+# where repair put them.
+proc load_groups {inst} {
+  global load_memo
+  if {[dict exists $load_memo $inst]} {
+    return [dict get $load_memo $inst]
+  }
+  dict set load_memo $inst {}
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[$net getBTermCount] > 0 || [$net getITermCount] > 64} {
+      lappend groups NULL
+    }
+    foreach other [$net getITerms] {
+      set load [$other getInst]
+      if {$load eq $inst || [[$other getMTerm] getName] eq "SI"} {
+        continue
+      }
+      if {[join_candidate $load]} {
+        lappend groups {*}[load_groups $load]
+      } else {
+        lappend groups [$load getGroup]
+      }
+    }
+  }
+  set groups [lsort -unique $groups]
+  dict set load_memo $inst $groups
+  return $groups
+}
+
+set load_memo [dict create]
+set joined 0
+foreach inst [$block getInsts] {
+  if {![join_candidate $inst]} {
+    continue
+  }
+  set groups [load_groups $inst]
+  if {[llength $groups] != 1 || $groups eq "NULL"} {
+    continue
+  }
+  set box [lindex [[$groups getRegion] getBoundaries] 0]
+  lassign [$inst getLocation] x y
+  if {$x >= [$box xMin] && $y >= [$box yMin] && $x < [$box xMax] && $y < [$box yMax]} {
+    $groups addInst $inst
+    incr joined
+  }
+}
+utl::info FLW 917 "$joined buffers joined the region that they stand in and that holds every load below them."
+
 # Every member of a region is moved inside it before legalization. The legalizer places a group's cells one by one
 # within its reach; if any member lies out of reach, it gives up on the whole group and packs every member against
 # the region's edges (its brick placement), which emptied the middle of the decode regions and of the memory bands
