@@ -6,7 +6,7 @@ cycle in which the interface specification defines it. It was written from the s
 specification alone. Its expected values come from a reference model in ``tb/mcl_lane_model_pkg.sv`` that follows the
 specification's hash, sampler, rebuild arithmetic, line format and decode rules, and from the directed case files that
 the Python model writes. The bench has twelve runs, selected by plusargs, the most that the sign-off bench check
-takes. Together they take about 24 s in Verilator, of which the dominant case takes about 14 s, and the build
+takes. Together they take about 27 s in Verilator, of which the dominant case takes about 14 s, and the build
 takes about 40 s more.
 
 Structure
@@ -159,11 +159,23 @@ Runs
        the first, and a write at an offset where the read was performed before must leave ``CONTROL`` at 0. When the
        core had already raised its acknowledge, ``reg_ack`` rises during the reset with the read data and falls
        again, as in phase B. Then phase B for a read and a write, where ``reg_ack`` falls during the reset, rises
-       again after it with read data 0, and the write is not repeated. Last, 306 core resets in phase B of a
+       again after it with read data 0, and the write is not repeated. Then 306 core resets in phase B of a
        ``CONTROL`` read, 4 to 20 cycles long, with ``reg_req`` held 0 to 8 ``reg_clk`` cycles after ``reg_ack`` falls
        and then dropped, and an ``ID`` read raised on the first or second cycle of phase D. Every ``ID`` read must
        return the ``ID`` value, a second acknowledge while ``reg_req`` is held must carry read data 0, and both
-       orders of the drop and the second acknowledge must occur. The sweep also runs alone as
+       orders of the drop and the second acknowledge must occur. Last, 577 core resets of 4, 6, 9, 13 and 20 cycles in
+       phase B or C of a ``CONTROL`` read, whose start moves in 1 ns steps from 34 ns after the drop of ``reg_req`` to
+       the reset's length plus 70 ``clk`` cycles before it. The requester holds ``reg_req`` for the fewest ``reg_clk``
+       cycles after the acknowledge that keep the reset after it, drops it, and raises an ``ID`` read, held in the
+       same way, on the first falling edge at which ``reg_ack`` is low. ``reg_req`` is then low on exactly one edge
+       whenever the reset has already taken ``reg_ack`` down. On every ``reg_clk`` edge ``reg_ack`` must rise once for
+       each request and stay high until ``reg_req`` falls, except that a reset beginning while ``reg_req`` is high
+       allows one fall and one more rise, with read data 0 after a reset in phase B. Each ``CONTROL`` read must return
+       the bench's value and each ``ID`` read the ``ID`` value. At each offset, a request held until ``reg_ack`` rises
+       again gives the edge of that second rise. A read raised after one low edge, whose drop was first seen three
+       edges before that edge, was raised while a second acknowledge that the core raised just before it saw the drop
+       was crossing the port. The run prints how many reads were raised after one low edge (252) and how many of them
+       while such an acknowledge was crossing (50), and fails when there is none. Both sweeps also run alone as
        ``+test=core_reset_handshake``, which is not one of the twelve runs.
      -
    * - ``+test=reg_reset``
@@ -321,7 +333,9 @@ Runs are named below as the sign-off bench check names them, from their plusargs
    * - R18
      - ``test=core_reset_request``, and ``test=reg_reset`` for phases A and B
      - ``R18 ...: reg_ack rose while the core was in reset``, ``R18 ...: read returned ..., not ...``, ``R18 ...:
-       performed before the reset and again after it``, ``phase B drop, ...: the ID read returned ...``, and
+       performed before the reset and again after it``, ``phase B drop, ...: the ID read returned ...``,
+       ``re-request, ...: reg_ack fell while reg_req was high``, ``re-request, ...: reg_ack rose 2 times for one
+       request``, and
        ``R18: a write and a read raised in the core's reset were performed once after it`` on success. In every
        run, through resets too, ``reg_ack rose on a reg_clk edge with reg_req low``
    * - R19
@@ -345,7 +359,14 @@ acknowledge rose on the delayed request alone. ``test=core_reset_handshake`` fai
 with ``phase B drop, reset of 4 cycles, hold 1, ID read on cycle 1 of phase D: the ID read returned 00000000`` and
 then ``reg_ack rose on a reg_clk edge with reg_req low``. With any one of ``request``, ``request_pin`` or ``reg_req``
 taken out of the mended rise condition, the same run failed as well. Of the twelve runs on the unmended port, only
-``test=core_reset_request``, which ends with the sweep, failed, in the same way.
+``test=core_reset_request``, which holds the sweep, failed, in the same way.
+
+The re-request sweep was seen to fail on the register port before commit e9c0dd6, which passed a new request on
+as soon as it saw the core's acknowledge low. ``test=core_reset_request`` failed at the first point at which a
+second acknowledge was crossing, with ``re-request, reset of 4 cycles 2.43 ns after reg_ack rose, hold 3, address
+00: reg_ack fell while reg_req was high`` and then ``reg_ack rose 2 times for one request``. Every such failure was
+on the ``ID`` read, whose data was right. With the error limit lifted, the same 50 points failed and no other, and
+of the twelve runs only ``test=core_reset_request`` failed.
 
 The timing of R5 and R6 is judged by sign-off timing, not by the bench.
 

@@ -218,7 +218,7 @@
      end
      if (install_errors_seen == 0) begin
        fail("no line of the generation being installed returned host_rd_error during the rebuild");
-@@ -2976,11 +3038,507 @@
+@@ -3179,11 +3241,507 @@
      check_registers("R19 at the end");
    endtask
  
@@ -727,7 +727,7 @@
        fail({"unknown test ", test_name});
        finish_bench();
      end
-@@ -3074,6 +3632,42 @@
+@@ -3277,6 +3835,42 @@
        wait_drained();
        finish_bench();
      end

@@ -2631,6 +2631,7 @@ module mcl_lane_tb;
     phase_b_core_reset(1'b0, "R18 phase B read");
     phase_b_core_reset(1'b1, "R18 phase B write");
     phase_b_drop_sweep();
+    phase_b_rerequest_sweep();
     check_registers("R18 at the end");
   endtask
 
@@ -2752,12 +2753,214 @@ module mcl_lane_tb;
     wait_init("phase B drop");
   endtask
 
-  // the sweep alone, which test=core_reset_request also runs
+  // Rises and falls of reg_ack for each request, judged on every reg_clk edge while a sweep watches. A core reset
+  // that begins while reg_req is high allows one fall with reg_req high and one more rise, and after a reset in
+  // phase B that rise carries read data 0 for a read.
+  bit         request_watch = 0;
+  string      watch_what = "";
+  int         watch_rises = 0;
+  int         watch_falls = 0;
+  int         watch_resets = 0;
+  bit         watch_phase_b = 0;
+  bit         watch_read = 0;
+  logic [7:0] watch_address = 0;
+  logic       watch_ack_previous = 0;
+  longint     watch_second_rise_time = 0;
+  longint     watch_reset_time = 0;
+  logic       watch_reset_request = 0;
+  logic       watch_reset_acknowledge = 0;
+
+  always @(posedge reg_req) begin
+    watch_rises = 0;
+    watch_falls = 0;
+    watch_resets = 0;
+    watch_phase_b = 0;
+    watch_read = !reg_write;
+    watch_address = reg_addr;
+  end
+
+  always @(negedge rst_n) begin
+    watch_reset_time = $time;
+    watch_reset_request = reg_req;
+    watch_reset_acknowledge = reg_ack;
+    if (reg_req === 1'b1) begin
+      watch_resets++;
+      watch_phase_b = watch_phase_b || reg_ack === 1'b1;
+    end
+  end
+
+  always begin
+    logic request_at_edge;
+    @(posedge reg_clk);
+    request_at_edge = reg_req;
+    #1;
+    if (request_watch && request_at_edge === 1'b1) begin
+      if (reg_ack === 1'b1 && watch_ack_previous !== 1'b1) begin
+        watch_rises++;
+        if (watch_rises == 2) begin
+          watch_second_rise_time = $time - 1;
+        end
+        if (watch_rises > 1 + watch_resets) begin
+          fail($sformatf("%s, address %h: reg_ack rose %0d times for one request", watch_what, watch_address,
+                         watch_rises));
+        end else if (watch_rises > 1 && watch_phase_b && watch_read && reg_rdata !== 32'h0) begin
+          fail($sformatf("%s, address %h: reg_ack rose again after the reset with read data %h, not 0", watch_what,
+                         watch_address, reg_rdata));
+        end
+      end
+      if (reg_ack === 1'b0 && watch_ack_previous === 1'b1) begin
+        watch_falls++;
+        if (watch_falls > watch_resets) begin
+          fail($sformatf("%s, address %h: reg_ack fell while reg_req was high", watch_what, watch_address));
+        end
+      end
+    end
+    watch_ack_previous = reg_ack;
+  end
+
+  // A core reset in phase B or C of a CONTROL read, rst_n falling offset + 1.43 ns after the reg_clk edge that
+  // raised reg_ack. The requester sees reg_ack on the next falling edge, holds reg_req for hold cycles more, drops
+  // it, and raises an ID read on the first falling edge at which reg_ack is low, which it holds in the same way.
+  // reg_req is then low on exactly one reg_clk edge whenever reg_ack fell with the reset before the drop.
+  task automatic phase_b_rerequest(input int low_cycles, input int hold, input int offset, output bit phase_b,
+                                   output bit reacknowledged, output int low_edges, output longint drop_delay,
+                                   output longint rise_delay);
+    bit     seen;
+    longint drop_time;
+    watch_what = $sformatf("re-request, reset of %0d cycles %0d.43 ns after reg_ack rose, hold %0d", low_cycles,
+                           offset + 1, hold);
+
+    // CONTROL read
+    reg_raise(1'b0, ADDRESS_CONTROL, 32'h0);
+    seen = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < REG_TIMEOUT && !seen; i++) begin
+      @(posedge reg_clk);
+      #1000;
+      seen = reg_ack === 1'b1;
+    end
+    if (!seen) begin
+      fail({watch_what, ": the CONTROL read was not acknowledged"});
+      finish_bench();
+    end
+    if (reg_rdata !== {31'b0, sample_enable_state}) begin
+      fail($sformatf("%s: CONTROL reads %h", watch_what, reg_rdata));
+    end
+
+    low_edges = 0;
+    fork
+      begin
+        #(1000 * offset);
+        core_reset(low_cycles, 300);
+      end
+      begin
+        // hold and drop
+        repeat (hold + 1) @(negedge reg_clk);
+        reacknowledged = watch_rises > 1;
+        rise_delay = watch_second_rise_time;
+        drop_time = $time;
+        reg_req = 0;
+
+        // ID read as soon as reg_ack is seen low
+        do begin
+          @(negedge reg_clk);
+          low_edges++;
+        end while (reg_ack !== 1'b0 && low_edges < REG_TIMEOUT);
+        if (reg_ack !== 1'b0) begin
+          fail({watch_what, ": reg_ack never fell"});
+          finish_bench();
+        end
+        reg_write = 0;
+        reg_addr = ADDRESS_ID;
+        reg_wdata = 0;
+        reg_req = 1;
+        reg_wait_ack(1'b1, REG_TIMEOUT, seen);
+        if (!seen) begin
+          fail({watch_what, ": the ID read was not acknowledged"});
+          finish_bench();
+        end
+        if (reg_rdata !== ID_VALUE) begin
+          fail($sformatf("%s: the ID read returned %h", watch_what, reg_rdata));
+        end
+        repeat (hold) @(negedge reg_clk);
+        reg_release(watch_what);
+      end
+    join
+    phase_b = watch_reset_request === 1'b1 && watch_reset_acknowledge === 1'b1;
+    if (!phase_b && !(watch_reset_request === 1'b0 && watch_reset_acknowledge === 1'b1)) begin
+      fail({watch_what, ": the reset fell outside phases B and C"});
+    end
+    drop_delay = drop_time + 5000 - watch_reset_time;
+    rise_delay = rise_delay - watch_reset_time;
+  endtask
+
+  // The reset start moves against the drop in 1 ns steps, from 34 ns after it to low_cycles + 70 clk cycles before it,
+  // with the shortest hold that keeps the reset after the acknowledge. A request held until reg_ack rises again gives
+  // the edge of that rise for its offset. When a later drop at the same offset is first seen three edges before that
+  // edge, two synchronizer flops and reg_ack's own, the core raised its second acknowledge in the next cycle, just
+  // before it saw the drop, and that acknowledge is crossing the port as the ID read is raised.
+  task automatic phase_b_rerequest_sweep();
+    int     lengths [5] = '{4, 6, 9, 13, 20};
+    longint second_rise [10];
+    int     resets;
+    int     phase_b_resets;
+    int     held;
+    int     one_edge;
+    int     crossing;
+    resets = 0;
+    phase_b_resets = 0;
+    held = 0;
+    one_edge = 0;
+    crossing = 0;
+    request_watch = 1;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 5; index++) begin
+      second_rise = '{10{0}};
+      /*verilator unroll_disable*/
+      for (int step = int'((lengths[index] + 70) * period_ns); step >= -34; step--) begin
+        int     hold;
+        int     offset;
+        bit     phase_b;
+        bit     reacknowledged;
+        int     low_edges;
+        longint drop_delay;
+        longint rise_delay;
+        hold = step > 3 ? (step + 6) / 10 : 0;
+        offset = 3 + 10 * hold - step;
+        phase_b_rerequest(lengths[index], hold, offset, phase_b, reacknowledged, low_edges, drop_delay, rise_delay);
+        resets++;
+        if (phase_b) begin
+          phase_b_resets++;
+        end
+        if (reacknowledged) begin
+          held++;
+          second_rise[offset % 10] = rise_delay;
+        end else if (phase_b && low_edges == 1) begin
+          one_edge++;
+          if (second_rise[offset % 10] != 0 && second_rise[offset % 10] - drop_delay == 30000) begin
+            crossing++;
+          end
+        end
+      end
+    end
+    request_watch = 0;
+    $display("phase B re-request: %0d core resets, %0d in phase B and %0d in phase C, %0d acknowledged again while %s",
+             resets, phase_b_resets, resets - phase_b_resets, held, "held");
+    $display("phase B re-request: %0d ID reads raised after one reg_clk edge low, %0d of them %s", one_edge,
+             crossing, "while a second acknowledge raised after the drop was crossing");
+    if (crossing == 0) begin
+      fail("phase B re-request: no ID read was raised while a second acknowledge was crossing");
+    end
+    wait_init("phase B re-request");
+  endtask
+
+  // both phase B sweeps alone, which test=core_reset_request also runs
   task automatic test_core_reset_handshake();
     edge_limit = 600000;
     start_up();
     phase_b_drop_sweep();
-    check_registers("after the phase B drop sweep");
+    phase_b_rerequest_sweep();
+    check_registers("after the phase B sweeps");
   endtask
 
   // A rebuild write interrupted by a register-domain reset before reg_ack rises, with reg_req held through a reset
