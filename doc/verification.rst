@@ -713,5 +713,10 @@ Not checked
 - In the ECO revision, at lighter read load, the cycle in which each install access is performed. The bench judges
   the read bound, the data and the rebuild length there, and only the arbitration checks of ``mcl_lane_eco_tb``
   follow each access.
+- Other values of ``LOOKAHEAD`` than 16. The bench's read latency is fixed at 20 cycles, which is that of 16, and at 24
+  (18 cycles) ``test=workload`` fails at once. With the instance set to 24 and the latency to 18 in a scratch copy,
+  ``test=core_reset_request`` passed.
+- Outside the re-request sweep of ``test=core_reset_request``, whether ``reg_ack`` falls while ``reg_req`` is high
+  within 200 ns of a reset's edge. The protocol monitor is off for that time after either reset.
 - On the ECO netlist, the arbitration checks of ``mcl_lane_eco_tb``, whose nets synthesis merged or removed. The
   sign-off gate-level runs and the install runs of ``make eco-gate-install`` judge that netlist at its ports.
