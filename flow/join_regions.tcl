@@ -63,11 +63,10 @@ utl::info FLW 908 "$joined buffers joined the region of their neighbours."
 # when that region holds every load below it, through the buffers and inverters that it drives. Those outside stay
 # where repair put them.
 proc load_groups {inst} {
-  global load_memo
-  if {[dict exists $load_memo $inst]} {
-    return [dict get $load_memo $inst]
+  if {[dict exists $::load_memo $inst]} {
+    return [dict get $::load_memo $inst]
   }
-  dict set load_memo $inst {}
+  dict set ::load_memo $inst {}
   set groups {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -90,11 +89,11 @@ proc load_groups {inst} {
     }
   }
   set groups [lsort -unique $groups]
-  dict set load_memo $inst $groups
+  dict set ::load_memo $inst $groups
   return $groups
 }
 
-set load_memo [dict create]
+set ::load_memo [dict create]
 set joined 0
 foreach inst [$block getInsts] {
   if {![join_candidate $inst]} {
