@@ -5,7 +5,11 @@ mcl_lane integration
 core clock. The chip carries eight instances, two for each DDR5 channel. The base revision's figures below come
 from run 18, the routed database of run record 18, and its views. The ECO revision's figures come from the ECO layout
 on run 18's base, also run 18 (run record 18), and its views. Both revisions passed sign-off in the runs of run
-record 18. Each figure names the run or check that gave it.
+record 18. Each figure names the run or check that gave it. Run 18 holds the RTL before commit e9c0dd6, which
+changed when the register port passes a request on to the core. That change adds one flop (``request_last``) in
+the ``reg_clk`` domain and leaves the ports as they are. The outline follows each synthesis, and that of the
+current RTL is 204.552 by 162.000 um. Its layout is run 19 (run record 19), and until that is signed off the figures
+here are those of run 18.
 
 Views
 -----
@@ -101,7 +105,8 @@ an error on a port that belongs to no interface or a model without the arcs that
        both modes and three corners, gives +9.56 ps setup and +2.29 ps hold, both at SS.
    * - ``mcl_lane_physical.v``
      - linked on the cell views, with ``mcl_lane_shift.sdc`` and the parasitics, without a warning
-     - 199,686 instances, read, every driver with a load annotated
+     - 199,686 instances. The check reports 381 drivers without parasitics and stops on any of them that has a
+       load, so every driver with a load is annotated.
 
 Pins
 ----
@@ -545,16 +550,20 @@ has 194 cells, against the base's 191, and its LEF and models have the same 3,38
 base's. ``clk`` to ``host_rd_valid`` reads 648.8, 456.6 and 347.7 ps at SS, TT and FF. ``mcl_lane.v`` links with
 82,045 instances and a worst slack at SS of +9.4 ps setup and +2.1 ps hold, and ``mcl_lane_physical.v`` with 199,745
 instances. The port figures (``scripts/port_summary.py``) differ from the base's above by 1.1 ps at most, except the
-latest clock-to-output of ``host_rd_valid`` at SS, 637.2 ps against 571.2 ps. Every other ``host_rd`` output is
-within 0.6 ps of the base's at each corner. The clock tree paths are within 0.6 ps of the base's.
+latest clock-to-output of ``host_rd_valid`` at SS, 637.2 ps against 571.2 ps. The ECO's changed logic reads the
+output register's inverted output through an ``AOI22x1`` (``eco_cell_79``) on the net of the ``INVx1`` that drives the
+output buffer. That adds 6.2 fF to the inverter's 1.9 fF, and the ECO keeps the base's cell there, so the inverter
+takes 99.9 ps instead of 48.1 ps at SS, and the slower edge adds 17.9 ps in the output buffer (OpenSTA on the
+views of run 18). Every other ``host_rd`` output is within 0.6 ps of the base's at each corner. The clock tree paths
+are within 0.6 ps of the base's.
 
 Open items
 ----------
 
 - Sign-off's DRC ran on 68 of the die's 336 windows in each revision of run 18. The other windows were not drawn.
-- The ECO revision's ``host_rd_valid`` clock-to-output at SS is 637.2 ps against the base's 571.2 ps in run 18's
-  models, while every other ``host_rd`` output is within 0.6 ps. Sign-off's slack check passes, and the cause was not
-  looked for.
+- The ECO revision's ``host_rd_valid`` clock-to-output at SS is 66 ps later than the base's, from the ECO's load on
+  the base's inverter ahead of the output buffer (above). With the constraints' output delay of 450 ps its setup slack
+  at SS is +167.0 ps (OpenSTA on the views of run 18).
 - Margins are small in both revisions. Sign-off's slack check of run 18 gives +9.56 ps setup and +2.29 ps hold in
   the base, and +9.45 ps setup and +2.12 ps hold in the ECO revision. Each worst hold path is at SS.
 - The static drop figures rest on 20 um bump pads fed along their middle 16 um; the chip's pad size and its own drop
