@@ -59,6 +59,8 @@ CTS_STAMP := $(STAMPS)/cts-$(call digest,$(CTS_INPUTS))-$(notdir $(PLACE_STAMP))
 ROUTE_STAMP := $(STAMPS)/route-$(call digest,$(ROUTE_INPUTS))-$(notdir $(CTS_STAMP))
 FINAL_STAMP := $(STAMPS)/final-$(call digest,$(FINAL_INPUTS))-$(notdir $(ROUTE_STAMP))
 SWAP_STAMP := $(STAMPS)/swap-$(call digest,$(SWAP_INPUTS))-$(notdir $(FINAL_STAMP))
+REPAIR_PLACE_STAMP := $(STAMPS)/eco-place-$(call digest,$(ECO_INPUTS))-$(notdir $(SWAP_STAMP))
+REPAIR_ROUTE_STAMP := $(STAMPS)/eco-route-$(call digest,$(ECO_INPUTS))-$(notdir $(SWAP_STAMP))
 REPAIR_STAMP := $(STAMPS)/eco-$(call digest,$(ECO_INPUTS))-$(notdir $(SWAP_STAMP))
 ECO_STAMP := $(STAMPS)/polish-$(call digest,$(POLISH_INPUTS))-$(notdir $(REPAIR_STAMP))
 
@@ -144,11 +146,17 @@ $(SWAP_STAMP): | $(FINAL_STAMP)
 	cp $(RESULTS)/6_final.spef $(RESULTS)/7_eco_swapped.spef
 	touch $@
 
-$(REPAIR_STAMP): | $(SWAP_STAMP)
-	rm -f $(STAMPS)/eco-* $(STAMPS)/polish-* $(LOGS)/7_eco_route*.log $(LOGS)/7_cut_repair*.log
+# The repair, its routing and the cut repair with the final database are stamped apart, each on the database that the
+# one before wrote, so that a build stopped in the routing or later starts again there.
+$(REPAIR_PLACE_STAMP): | $(SWAP_STAMP)
+	rm -f $(STAMPS)/eco-* $(STAMPS)/polish-*
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_port_delays.tcl RUN_LOG_NAME_STEM=7_eco_port_delays CORNERS=slow
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=7_eco_clock CORNERS=typical
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=7_eco_repair
+	touch $@
+
+$(REPAIR_ROUTE_STAMP): | $(REPAIR_PLACE_STAMP)
+	rm -f $(STAMPS)/eco-route-* $(STAMPS)/eco-[0-9a-f]* $(STAMPS)/polish-* $(LOGS)/7_eco_route*.log
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route || { \
 		grep -q 'DRT-1231' $(LOGS)/7_eco_route.log && \
 		{ $(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_retry \
@@ -158,6 +166,10 @@ $(REPAIR_STAMP): | $(SWAP_STAMP)
 			ECO_ROUTE_LOGS='$(LOGS)/7_eco_route.log $(LOGS)/7_eco_route_retry.log'; } || \
 		{ grep -q 'DRT-1231' $(LOGS)/7_eco_route_retry2.log && \
 		  $(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_all ECO_ROUTE_ALL=1; }; }; }
+	touch $@
+
+$(REPAIR_STAMP): | $(REPAIR_ROUTE_STAMP)
+	rm -f $(STAMPS)/eco-[0-9a-f]* $(STAMPS)/polish-* $(LOGS)/7_cut_repair*.log
 	$(call cut_repair,$(LATE_ORFS),$(RESULTS)/7_eco_repair.odb,$(LOGS))
 	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_final.tcl RUN_LOG_NAME_STEM=7_eco_final
 	cp $(RESULTS)/6_final.odb $(RESULTS)/7_eco_repaired.odb
