@@ -436,7 +436,7 @@ tracks. M8 and M9 are 2.0 um wide, the widest allowed. At 0.4 ohm a square they 
 bumps, so their pitch was derived from the sign-off drop analysis of run 10's routed layout with the grid rebuilt
 (run 11's record). At a pair pitch of 16 um the drop was 2.3% on VDD and 4.2% on VSS, and at 8 um 1.3% and 1.9%.
 The pitch is 8 um, which leaves 1.1% of margin on VSS, the worse rail, and puts two straps of each rail under every
-pad wherever the lane lands under the bump array. Eight lanes of 205.848 um do not repeat on the 40 um bump pitch,
+pad wherever the lane lands under the bump array. Eight lanes of about 205 um do not repeat on the 40 um bump pitch,
 and with the bumps shifted by half their pitch the drop was 1.3% and 1.4%. The worst points are the dictionary and
 encode-table macros in the west corners, furthest from the bumps. Doubling the M5 straps over the macros, and with
 them the via cuts to the macros' M4 pins and to M6, changed the drop by less than 0.05%, so the drop there is in the

@@ -50,7 +50,8 @@ The build
 ---------
 
 ``git clone`` of the main branch at e9c0dd6 into a new folder, then ``make signoff SIGNOFF_ARGS=--record``, started
-at 05:43.
+at 05:43. Synthesis gave 66,468 cells (run 18: 65,575), and ``flow/floorplan.py`` an outline of 204.552 by
+162.000 um, 33,137 um2 (run 18: 205.848 by 159.840 um, 32,903 um2).
 
 Detailed placement stopped after 24 minutes:
 
@@ -87,3 +88,46 @@ ORFS sources its hook scripts inside a procedure, so the script's own variable w
 procedure did not see it. The rule had been tried by sourcing the script at the top level. Commit 4068b94 makes the
 variable global, and the script, sourced inside a procedure on run 18's placed database, runs to its end. The clone
 was brought to 4068b94 and the build started again at 06:41, from global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - figures
+   * - global placement
+     - 06:56 (15 min)
+     - 5,217 buffers joined by the chain rule and 85 by the new rule
+   * - placement repair
+     - 07:30 (34 min)
+     - 537 buffers joined by the new rule after repair; -29.5 ps setup, +5.6 ps hold on estimated wires. CI's
+       rehearsal ran beside it for 28 minutes.
+   * - clock tree
+     - 07:48 (18 min)
+     - 41 clock buffers split and 460 registers moved up for late port registers, 62 delay buffers; port registers
+       -18.7 to +30.2 ps about the mean at SS; -43.8 ps setup, -3.4 ps hold
+   * - global route
+     - 08:11 (23 min)
+     - no overflow, 26.1% of the resources used; -65.0 ps setup, +10.0 ps hold (run 18: -49.6 ps and +10.0 ps)
+   * - detailed route
+     - 09:16 (1 h 5 min with fill)
+     - 33,495 violations after the first pass (run 18: 34,203), 0 at the end, 33.8 GB at its peak, 14 threads, 57
+       minutes in the router (run 18: 1 h 26 min)
+   * - final stage
+     - 09:26
+     -
+   * - threshold-voltage swaps
+     - 09:43
+     - -64.4 ps setup and +0.2 ps hold on the flow's extraction before them, 1,150 swaps, -42.6 ps setup after them in
+       the stage's own reading (run 18: -63.6 ps, 1,245 swaps, -43.8 ps)
+
+At 09:43 the build was stopped, the clone brought to cf82495 (the timing ECO's repair, routing and cut repair
+stamped apart), and ``make signoff SIGNOFF_ARGS=--record`` started again. It went on at the timing ECO, since no
+earlier stage's inputs had changed.
+
+.. image:: 19_routed.png
+   :width: 360
+   :alt: signal wires of mcl_lane on M2 to M7, base revision, run 19, after the threshold-voltage swaps
+
+The picture is the base after its threshold-voltage swaps (``7_eco_swapped.odb``, ``make layout-image``), before the
+timing ECO.

@@ -15,16 +15,22 @@ testbench in [doc/verification.rst](doc/verification.rst) and the runs in [runs/
 
 ## RTL freeze
 
-The RTL is frozen at tag `rtl-freeze`, with one later change: the register port's acknowledge rises only while
-`reg_req` is high (commit de54ce9), for a testbench case in which a core reset in phase B let `reg_ack` rise after
-`reg_req` had dropped. The outline follows from each synthesis at 46% starting utilization. With the change it is a
-die of 205.848 x 159.840 um, 32,903 um2, with a core of 201.528 x 155.520 um (204.984 x 162.000 um at the tag), within
-the 33,210 um2 that RTL freeze set. Later RTL changes need a reason from a report, a review finding or a failing test.
+The RTL is frozen at tag `rtl-freeze`, with two later changes to the register port's handshake, each for a failing
+testbench case: `reg_ack` rises only while `reg_req` is high (commit de54ce9, run record 18), and a request is passed
+on to the core again only after `request` has been low on two `reg_clk` edges and the core's acknowledge is then seen
+low (commit e9c0dd6, run record 19). The outline follows from each synthesis at 46% starting utilization. For the
+current RTL it is a die of 204.552 x 162.000 um, 33,137 um2, with a core of 200.232 x 157.680 um (204.984 x 162.000
+um at the tag, 205.848 x 159.840 um in run 18), within the 33,210 um2 that RTL freeze set. Later RTL changes need a
+reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Run 18 (run record 18) laid out both revisions of the current RTL from an empty `build/`, on a clean clone of the
-main branch. The base ran through the committed flow, and the timing ECO's last stage (the polish) was corrected
+The current RTL has no signed-off layout yet. Its build from an empty `build/` (run 19, run record 19) routed the
+base with no global-routing overflow and no router violation, and was stopped in the base's timing ECO. The figures
+below are those of run 18, the RTL before commit e9c0dd6.
+
+Run 18 (run record 18) laid out both revisions of the RTL before commit e9c0dd6 from an empty `build/`, on a clean
+clone of the main branch. The base ran through the committed flow, and the timing ECO's last stage (the polish) was corrected
 twice during the run and ran again from its saved input (commits 684f1ae and 8deac9c). The ECO revision ran on that
 base, with corrections of its repair (617cec1) and of its last swap stage (78f1152 and 1d73bc5), the latter run again
 on its own database. No ECO script was needed for the register port change, since both revisions were laid out again.
@@ -111,9 +117,12 @@ on six cores each, side by side for 33 minutes.
 
 ## Open items
 
-- Run 18's `make signoff` ran as pieces in one clone, because its last stages were corrected during the run (run
-  record 18). A single `make signoff SIGNOFF_ARGS=--record` on a clean checkout of the present commit has not run,
-  and release 1.0.1 is not tagged.
+- The current RTL has no signed-off layout. Run 19's `make signoff SIGNOFF_ARGS=--record`, on a clean clone of
+  the main branch, was stopped in the base's timing ECO (run record 19). The base's timing ECO and polish with the
+  flow's check, the ECO revision's layout, both sign-off runs, the project's own checks and the hand-off views of the
+  current RTL are owed, and doc/integration.rst gives run 18's figures until then. Run 18's `make signoff` ran as
+  pieces in one clone, because its last stages were corrected during the run (run record 18). Release 1.0.1 is not
+  tagged.
 - The ECO layout's changed logic keeps -188.0 ps of setup on estimated wires after its repair (at the clock-gate
   copies of `u_rebuild.g_next`), and only the threshold-voltage swaps after routing close it (14 in run 18). The ECO
   revision's clock pins reach 53.9 ps at TT on the flow's extraction (`u_decoder.install_wait_count[1]`), 1.1 ps under
@@ -146,8 +155,10 @@ on six cores each, side by side for 33 minutes.
   judges register clock pins only (run record 13). The flow now judges those leaves and every clock pin (run record
   15).
 - In run 18's timing models the ECO revision's `host_rd_valid` clock-to-output at SS is 637.2 ps against the base's
-  571.2 ps, while every other `host_rd` output is within 0.6 ps; sign-off's slack passes, and the cause was not looked
-  for (doc/integration.rst).
+  571.2 ps. The ECO's changed logic loads the base's `INVx1` ahead of the output buffer, which the ECO keeps at its
+  size (doc/integration.rst); the port's setup slack at SS is +167.0 ps.
+- The testbench runs at `LOOKAHEAD` 16 only, since its read latency is fixed at 20 cycles, and outside the re-request
+  sweep it does not judge `reg_ack` falling with `reg_req` high within 200 ns of a reset (doc/verification.rst).
 - Surviving mutants (base 27 and 106, ECO 98 and 106) are listed with the reason that no output changes
   (doc/verification.rst).
 - The design has about 67,000 synthesized cells against the estimate of 50,000, at the smallest planned
