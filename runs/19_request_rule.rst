@@ -120,10 +120,26 @@ was brought to 4068b94 and the build started again at 06:41, from global placeme
      - 09:43
      - -64.4 ps setup and +0.2 ps hold on the flow's extraction before them, 1,150 swaps, -42.6 ps setup after them in
        the stage's own reading (run 18: -63.6 ps, 1,245 swaps, -43.8 ps)
+   * - timing ECO, placement part
+     - 09:58
+     - 59 delay buffers for 381 early port registers, 1 clock split (``clknet_leaf_15_clk``, 52.5 ps at TT); 1,839
+       cells added or resized, 3,704 nets touched; -7.9 ps setup and +15.0 ps hold on estimated wires after the repair
+   * - timing ECO, routing of the changed nets
+     - stopped at 10:21 (10 min)
+     - DRT-1231 at ``u_decoder.g_way[1].u_lookahead.g_loop[6].u_group.data_out[92]$_DFF_P_/SE``, a scan-enable pin
+       that the ECO did not touch; the retry with that pin's net unwired started at 10:21
+   * - timing ECO, routing retry
+     - stopped at 10:51 (30 min)
+     - DRT-1231 at ``u_decoder.u_second_buffer.data_out[305]$_DFF_P_/SI``, a scan-in pin that the ECO did not touch;
+       the second retry, with both pins' nets unwired, started at 10:51
+   * - timing ECO, second routing retry
+     - stopped by hand at 11:42
+     - in the router's optimization passes when the build was stopped; the stamps up to the placement part stand,
+       so the same command in the clone starts again at the routing of the changed nets
 
-At 09:43 the build was stopped, the clone brought to cf82495 (the timing ECO's repair, routing and cut repair
-stamped apart), and ``make signoff SIGNOFF_ARGS=--record`` started again. It went on at the timing ECO, since no
-earlier stage's inputs had changed.
+Between the swaps and the timing ECO, at 09:43, the build was stopped, the clone brought to cf82495 (the timing ECO's
+repair, routing and cut repair stamped apart), and ``make signoff SIGNOFF_ARGS=--record`` started again. It went on
+at the timing ECO, since no earlier stage's inputs had changed.
 
 .. image:: 19_routed.png
    :width: 360

@@ -194,7 +194,7 @@ that of global routing from run 07 on.
      - 12,093
      - 81,974
    * - `19 <19_request_rule.rst>`_
-     - detailed routing at e9c0dd6 (request rule), after two placement stops mended (cd8b9c0, 4068b94); stopped in the timing ECO's routing, with the flow's reading after the threshold-voltage swaps in the timing columns and the final stage's area and cells
+     - detailed routing at e9c0dd6 (request rule), after two placement stops mended (cd8b9c0, 4068b94); stopped by hand in the timing ECO's second routing retry (DRT-1231 twice), with the flow's reading after the threshold-voltage swaps in the timing columns and the final stage's area and cells
      - -42.6
      - 
      - +0.2
