@@ -251,7 +251,8 @@ Register handshake
 The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The lane performs the
 access in the core domain and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The
 requester then drops ``reg_req``, and the lane drops ``reg_ack``. ``reg_ack`` rises only while ``reg_req`` is high,
-once for each request, and stays high until ``reg_req`` falls. A core reset in phase B is the only exception (Resets).
+once for each request, and stays high until ``reg_req`` falls. A reset of either domain in phase A or B is the only
+exception (Resets).
 The port's crossing relies on the periods of 1.0 ns on ``clk`` and 10 ns on ``reg_clk``, since the core drops its
 acknowledge within five ``clk`` cycles of the request's fall, inside one ``reg_clk`` cycle.
 Address, direction and write data must hold from the rise of ``reg_req`` until ``reg_ack`` rises. A read returns the
