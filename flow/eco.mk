@@ -27,19 +27,29 @@ ECO_BASE_STAMP = $(if $(wildcard $(ECO_STAMP)),$(ECO_STAMP),$(FINAL_STAMP))
 # 255 bytes.
 name_digest = $(shell echo '$(notdir $(1))' | sha256sum | cut -c1-16)
 ECO_LAYOUT_STAMP := $(ECO_STAMPS)/eco_layout-$(call digest,$(ECO_LAYOUT_INPUTS))-$(call name_digest,$(ECO_BASE_STAMP))
+# the synthesis and patch part, up to 7_eco_patched.odb, stamped apart so that the routing can start later on its own
+ECO_PATCH_STAMP := $(ECO_STAMPS)/eco_patch-$(call digest,$(ECO_LAYOUT_INPUTS))-$(call name_digest,$(ECO_BASE_STAMP))
 # the launch flop swaps after the ECO layout, a stage of their own on its final database
 ECO_FLOPS_INPUTS = $(FLOW_DIR)/eco_layout_flops.tcl $(PROJECT_DIR)/scripts/clock_report.tcl $(wildcard $(PROJECT_DIR)/constraints/*)
 ECO_FLOPS_STAMP := $(ECO_STAMPS)/eco_flops-$(call digest,$(ECO_FLOPS_INPUTS))-$(call name_digest,$(ECO_LAYOUT_STAMP))
 
-.PHONY: eco-layout eco-layout-stage eco-patch eco-route eco-synth eco-scan-shift eco-gate-install eco-design signoff-eco \
-	eco-flops
+.PHONY: eco-layout eco-patched eco-layout-stage eco-patch eco-route eco-synth eco-scan-shift eco-gate-install \
+	eco-design signoff-eco eco-flops
 
 eco-layout: $(ECO_LAYOUT_STAMP)
 
-$(ECO_LAYOUT_STAMP): | $(FINAL_STAMP) eco-rtl
+eco-patched: $(ECO_PATCH_STAMP)
+
+$(ECO_PATCH_STAMP): | $(FINAL_STAMP) eco-rtl
 	mkdir -p $(ECO_STAMPS)
+	rm -f $(ECO_STAMPS)/eco_patch-* $(ECO_STAMPS)/eco_layout-*
+	$(MAKE) eco-synth
+	$(MAKE) eco-patch
+	touch $@
+
+$(ECO_LAYOUT_STAMP): $(ECO_PATCH_STAMP)
 	rm -f $(ECO_STAMPS)/eco_layout-*
-	$(MAKE) eco-layout-stage
+	$(MAKE) eco-route
 	touch $@
 
 # SLVT launch flops on the setup misses that the layout's gate swaps leave, then the GDS again and the flow's check of
