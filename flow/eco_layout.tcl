@@ -117,8 +117,8 @@ set hold_nets [dict merge $eco_cone_nets $eco_input_nets]
 foreach name [dict keys $eco_endpoints] {
   dict set hold_nets [[eco_find_iterm $name] getNet] 1
 }
-# A held driver stops the buffer insertion with RSZ-3009, and so does a held load: registers and macros on these nets
-# stay free (run record 19, a hold buffer in front of a dictionary SRAM's address pin driven by a new gate).
+# A held driver stops the buffer insertion with RSZ-3009, and so does a driver whose violating loads are all held:
+# every cell with an input on these nets stays free (eco_hold_except in flow/eco_layout_repair.tcl).
 dict for {net unused} $hold_nets {
   set driver [eco_driver_iterm $net]
   if {$driver ne "NULL"} {
@@ -127,7 +127,7 @@ dict for {net unused} $hold_nets {
 }
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-eco_hold_except $hold_cells $hold_nets 1
+eco_hold_except $hold_cells $hold_nets 2
 repair_timing -hold -hold_margin $hold_margin -verbose
 eco_release
 set_dont_use $delay_cells

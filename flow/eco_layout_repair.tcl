@@ -90,7 +90,10 @@ proc eco_find_cone {} {
 # macros with an input on one of the given nets stay free: the resizer stops with an error (RSZ-3006) rather than
 # skip a buffer in front of a held pin, as on a long scan hop from a new flop to a held register's SI pin (193 um in
 # run record 18). None of them can be resized, since every scan flop and clock gate is a dont-use cell and a macro has
-# no other size; their other nets stay held.
+# no other size; their other nets stay held. With free_loads at 2, every cell with an input on one of the given nets
+# stays free, gates too, for the hold repair, which only puts buffers in front of loads and stops the same way
+# (RSZ-3009) at a driver whose violating loads are all held (run record 19, at the output of the base's register
+# u_rebuild.install_index[2]).
 proc eco_hold_except {cells nets {free_loads 0}} {
   global eco_held
   set eco_held {}
@@ -99,7 +102,7 @@ proc eco_hold_except {cells nets {free_loads 0}} {
   if {$free_loads} {
     dict for {net unused} $nets {
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![eco_is_gate [$iterm getInst]]} {
+        if {[$iterm isInputSignal] && ($free_loads > 1 || ![eco_is_gate [$iterm getInst]])} {
           dict set free [$iterm getInst] 1
         }
       }
