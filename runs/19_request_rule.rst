@@ -133,17 +133,84 @@ was brought to 4068b94 and the build started again at 06:41, from global placeme
      - DRT-1231 at ``u_decoder.u_second_buffer.data_out[305]$_DFF_P_/SI``, a scan-in pin that the ECO did not touch;
        the second retry, with both pins' nets unwired, started at 10:51
    * - timing ECO, second routing retry
-     - stopped by hand at 11:42
-     - in the router's optimization passes when the build was stopped; the stamps up to the placement part stand,
-       so the same command in the clone starts again at the routing of the changed nets
+     - 11:34 (43 min)
+     - 0 violations at the end, 33 minutes in the router, 33.8 GB at its peak; no antenna violation
+   * - timing ECO, cut repair and final database
+     - 12:14 (40 min)
+     - one router V1 cut 20.6 nm from a cell's own cut (``clknet_leaf_122_clk``), its net routed again, then no pair
+       under 25 nm; -2.0 ps setup and +3.6 ps hold in the final database's report
+   * - polish
+     - stopped at 12:17
+     - its clock-driver threshold-voltage choice had run (203 late port registers and one late register's leaf, 22
+       clock drivers to SLVT) when the machine's session ended; the stamps up to the timing ECO's final database
+       stand, and the same command in the clone started again at the polish at 15:02
+   * - polish and the flow's check
+     - 15:18 (16 min)
+     - 22 clock drivers to SLVT, then 25 threshold-voltage swaps: +2.0 ps setup and +7.3 ps hold on the flow's
+       extraction; ``check-clocks`` passed, with 53.0 ps at most on the 15,754 clock pins at TT and the ``clk``
+       registers from -36.4 to +39.3 ps about the mean at SS
 
 Between the swaps and the timing ECO, at 09:43, the build was stopped, the clone brought to cf82495 (the timing ECO's
 repair, routing and cut repair stamped apart), and ``make signoff SIGNOFF_ARGS=--record`` started again. It went on
 at the timing ECO, since no earlier stage's inputs had changed.
 
+The base's sign-off
+-------------------
+
+The same ``make signoff`` ran the base's sign-off (15:39 to 17:13, six cores) beside the project's own checks.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 879 s
+   PASS  drc          3 of 3 items passed, 4994 s
+   PASS  gatesim      24 of 24 items passed, 5117 s
+   PASS  clocks       16 of 16 items passed, 5608 s
+   SIGNOFF PASS mcl_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off read +2.04 ps of setup (``func``, SS) and +7.32 ps of hold (at FF; +21.14 ps at SS), 303.4 ps at most of
+slew at SS, every ``clk`` register within 39.3 ps of the mean (at SS), 47.9 ps at most on register clock pins at TT,
+1.73% and 1.92% of static drop and 70.9 mW. Its drc drew 72 of the die's 357 windows. Four-state, the scan shift of
+the base (15 chains of 968 or 969 flops and chain 15 of 57, 654 s), the clock report at SS, TT and FF (``clk``
+register skew 75.7, 63.5 and 59.7 ps; every port register within 30 ps of the mean) and the floorplan check (53.7%
+after routing, 83,171 cells, 24.3% SLVT) passed.
+
+The ECO layout
+--------------
+
+``make eco-flops``, the ECO layout inside ``make signoff``, stopped at 15:39 in the hold repair of the changed logic:
+
+.. code-block:: text
+
+   [INFO FLW-1034] Changed logic: worst setup -150.8 ps at u_rebuild.g_next[10].u_next_gate.u_cell_clone1/ENA,
+                   worst hold -55.7 ps at u_decoder.g_dictionary[0].u_dictionary.u_macro/addr_in[1].
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'eco_cell_121/Y'.
+
+The hold repair holds every cell outside the changed logic and the drivers of its nets, and the resizer stops with an
+error rather than skip a driver whose violating loads are all held. Commit 53728aa frees the registers and macros on
+those nets, as the setup repair already did, and stamps the synthesis and patch part apart (``eco-patched``). Run
+again from 15:47 (``make eco-patched``), the repair passed that driver and stopped at 16:07 after 40 passes (-13.3 ps
+left) at the output of the base's register ``u_rebuild.install_index[2]``, whose violating loads were gates of the
+base. Commit cef8ba4 frees every cell with an input on those nets for the hold repair, and the patch, run again from
+16:14, ended at 16:36:
+
+.. code-block:: text
+
+   [INFO FLW-0990] 131 cells added, 110 removed, 297 nets to route again.
+   [INFO FLW-1035] The patch added 131 cells and removed 110. The repair added 89, removed 2, resized 25 and moved 15.
+   [INFO FLW-1034] Changed logic: worst setup -150.8 ps at u_rebuild.g_next[10].u_next_gate.u_cell_clone1/ENA,
+                   worst hold 15.1 ps at u_decoder.g_dictionary[3].u_dictionary.u_macro/addr_in[7].
+
+That is 220 cells added, over the ECO's limit of 200. Run 18's patch, from the same ECO RTL on the base netlist before
+e9c0dd6, added 89 cells (84 gates) and removed 62, and its repair 42. The proof found the same shape of change (39
+refuted nets and 69 changed endpoints, against 38 and 69), but the ECO synthesis mapped the changed cones to 126 gates,
+and the patch copies each as a new cell. The repair's 89 are, by name, 31 hold, 22 setup, 22 fan-out tree and 14 slew
+buffers. A trial in a scratch copy that limited the hold repair to the changed logic's 96 endpoints, by a hold false
+path to the others during the repair, inserted 14 hold buffers against 17 and brought the repair to 86, still 217 in
+all, and was not taken. The miss is listed in ``signoff/pending`` before the ECO revision's sign-off run.
+
 .. image:: 19_routed.png
    :width: 360
-   :alt: signal wires of mcl_lane on M2 to M7, base revision, run 19, after the threshold-voltage swaps
+   :alt: signal wires of mcl_lane on M2 to M7, base revision, run 19, final database
 
-The picture is the base after its threshold-voltage swaps (``7_eco_swapped.odb``, ``make layout-image``), before the
-timing ECO.
+The picture is the base's final database after the polish (``6_final.odb``, ``make layout-image``), M2 to M7.
