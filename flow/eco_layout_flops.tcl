@@ -35,8 +35,12 @@ if {$step eq "choose"} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   set launches {}
+  # A path that starts at an input port, such as scan_en into a clock gate's SE pin, has no launch flop.
   foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
-    lappend launches [get_cells -of_objects [get_property $path startpoint]]
+    if {[catch {get_cells -of_objects [get_property $path startpoint]} cells] || [llength $cells] != 1} {
+      continue
+    }
+    lappend launches $cells
   }
   foreach flop [lsort -unique $launches] {
     set master [get_property $flop ref_name]
