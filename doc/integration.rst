@@ -1,15 +1,12 @@
 mcl_lane integration
 ====================
 
-``mcl_lane`` is a flat hard block of 205.848 by 159.840 um in ASAP7 with nine SRAM macros, timed at 1.0 GHz on its
+``mcl_lane`` is a flat hard block of 204.552 by 162.000 um in ASAP7 with nine SRAM macros, timed at 1.0 GHz on its
 core clock. The chip carries eight instances, two for each DDR5 channel. The base revision's figures below come
-from run 18, the routed database of run record 18, and its views. The ECO revision's figures come from the ECO layout
-on run 18's base, also run 18 (run record 18), and its views. Both revisions passed sign-off in the runs of run
-record 18. Each figure names the run or check that gave it. Run 18 holds the RTL before commit e9c0dd6, which
-changed when the register port passes a request on to the core. That change adds one flop (``request_last``) in
-the ``reg_clk`` domain and leaves the ports as they are. The outline follows each synthesis, and that of the
-current RTL is 204.552 by 162.000 um. Its layout is run 19 (run record 19), and until that is signed off the figures
-here are those of run 18.
+from run 19, the routed database of run record 19, and its views. The ECO revision's figures come from the ECO layout
+on run 19's base, also run 19. The base passed sign-off in run 19. The ECO revision of the current RTL is not
+signed off: its routed database misses hold by 7.6 ps at FF on the flow's extraction, and its views were not
+written (Open items). Each figure names the run or check that gave it.
 
 Views
 -----
@@ -73,9 +70,9 @@ mode the registers behind the block's clock gates are untimed there. Sign-off ti
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` reads every view back before it moves the folder into place. On run 18 (``make handoff-revision
+``make handoff`` reads every view back before it moves the folder into place. On run 19 (``make handoff-revision
 HANDOFF_REVISION=base HANDOFF_DB=build/flow/results/asap7/mcl_lane/base NUM_CORES=2``, the base half of ``make
-handoff``, 20 minutes) the checks gave these results. ``python3 scripts/port_summary.py build/handoff/REVISION``
+handoff``, 15 minutes) the checks gave these results. ``python3 scripts/port_summary.py build/handoff/REVISION``
 reads the three timing models and prints the clock tree paths and the port figures of the tables below; it stops with
 an error on a port that belongs to no interface or a model without the arcs that it reads.
 
@@ -84,10 +81,10 @@ an error on a port that belongs to no interface or a model without the arcs that
 
    * - view
      - check
-     - result on run 18
+     - result on run 19
    * - GDS
      - one top cell ``mcl_lane`` with the abstract's outline
-     - 205.848 x 159.840 um, 191 cells, ``fakeram7_256x32`` and ``fakeram_256x64`` empty
+     - 204.552 x 162.000 um, 189 cells, ``fakeram7_256x32`` and ``fakeram_256x64`` empty
    * - LEF
      - read into OpenROAD, pins counted
      - 3,389 signal pins, supply pins ``VDD`` and ``VSS``
@@ -98,22 +95,24 @@ an error on a port that belongs to no interface or a model without the arcs that
    * - Liberty
      - the block linked on its abstract and models, ``clk`` to ``host_rd_valid`` with a propagated clock and no load
        outside the block
-     - 582.7 ps at SS, 416.8 ps at TT, 321.3 ps at FF
+     - 575.2 ps at SS, 409.7 ps at TT, 314.5 ps at FF
    * - ``mcl_lane.v``
      - linked on the cell views, with ``mcl_lane_func.sdc`` and the parasitics, without a warning
-     - 81,983 instances, with a worst slack at SS of +9.6 ps setup and +2.3 ps hold. Sign-off's slack check, over
-       both modes and three corners, gives +9.56 ps setup and +2.29 ps hold, both at SS.
+     - 83,180 instances, with a worst slack at SS of +1.2 ps setup and +21.1 ps hold. Sign-off's slack check gives
+       +2.04 ps setup and +21.14 ps hold at SS, and over both modes and three corners its worst hold is +7.32 ps,
+       at FF. The check reads SS only; the two setup figures differ by 0.8 ps.
    * - ``mcl_lane_physical.v``
      - linked on the cell views, with ``mcl_lane_shift.sdc`` and the parasitics, without a warning
-     - 199,686 instances. The check reports 381 drivers without parasitics and stops on any of them that has a
+     - 202,773 instances. The check reports 409 drivers without parasitics and stops on any of them that has a
        load, so every driver with a load is annotated.
 
 Pins
 ----
 
 The pins stand on the die edge, 0.192 um deep. Pins on M4 and M5 are 0.024 um wide and pins on M6 0.032 um. Positions
-are pin centres in the block's coordinates, with the origin at the lower left corner of the die, from run 18's
-abstract. The ECO revision keeps every pin of the base (sign-off's frozen check, run 18).
+are pin centres in the block's coordinates, with the origin at the lower left corner of the die, from run 19's
+abstract. The ECO layout keeps the base's outline, ports and pins; sign-off's frozen check compares them on each ECO
+revision, and ran on run 19's in the partial run below.
 
 .. list-table::
    :header-rows: 1
@@ -126,23 +125,23 @@ abstract. The ECO revision keeps every pin of the base (sign-off's frozen check,
    * - host read stream
      - ``host_rd_valid``, ``host_rd_tag``, ``host_rd_data``, ``host_rd_error`` out, ``host_rd_ready`` in
      - west
-     - 321 on M4, 210 on M6
-     - y 45.3 to 78.8
+     - 325 on M4, 206 on M6
+     - y 45.3 to 80.0
    * - host write stream
      - ``host_wr_valid``, ``host_wr_tag``, ``host_wr_data`` in, ``host_wr_ready`` out
      - west
-     - 320 on M4, 210 on M6
-     - y 81.0 to 114.5
+     - 324 on M4, 206 on M6
+     - y 82.0 to 116.7
    * - memory read stream
      - ``mem_rd_valid``, ``mem_rd_tag``, ``mem_rd_header``, ``mem_rd_data`` in, ``mem_rd_ready`` out
      - east
-     - 324 on M4, 208 on M6
-     - y 14.8 to 78.8
+     - 311 on M4, 221 on M6
+     - y 14.8 to 79.9
    * - memory write stream
      - ``mem_wr_valid``, ``mem_wr_tag``, ``mem_wr_header``, ``mem_wr_data`` out, ``mem_wr_ready`` in
      - east
-     - 325 on M4, 207 on M6
-     - y 81.0 to 145.0
+     - 324 on M4, 208 on M6
+     - y 82.1 to 147.2
    * - register port
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``,
        ``reg_rdata`` out
@@ -163,16 +162,16 @@ abstract. The ECO revision keeps every pin of the base (sign-off's frozen check,
      - ``pass_in``
      - north
      - 576 on M5
-     - x 136.6 to 202.6
+     - x 135.7 to 201.4
    * - pass-through out
      - ``pass_out``
      - south
      - 576 on M5
-     - x 136.6 to 202.6
+     - x 135.7 to 201.4
    * - supply
      - ``VDD``, ``VSS``
      - top
-     - 25 ``VDD`` and 26 ``VSS`` straps on M9
+     - 25 ``VDD`` and 25 ``VSS`` straps on M9
      - see Power
 
 The pins of each bus stand in index order along the edge, each on whichever M4 or M6 track comes next, and the LEF
@@ -202,7 +201,7 @@ The block's constraints add 30 ps of setup and 8 ps of hold uncertainty to both 
 clocks are the register handshake's synchronized levels and the data that they qualify, bounded by a 1.0 ns
 ``set_max_delay`` inside the block.
 
-The insertion delay from each clock pin to the block's sinks, rising edge, is given below for run 18. The clock tree
+The insertion delay from each clock pin to the block's sinks, rising edge, is given below for run 19. The clock tree
 paths are the base models' minimum and maximum (``scripts/port_summary.py``), from the pin with no driver and without
 derating. The mean register arrival is that of ``scripts/clock_report.tcl``, midway between early and late, with the
 ``BUFx2_ASAP7_75t_R`` driving cell of the block's constraints on the clock port. That driving cell adds about 62 ps
@@ -218,35 +217,35 @@ register arrival.
      - mean register arrival (ps)
    * - ``clk``
      - SS
-     - 290.1 to 396.2
-     - 397.1
+     - 289.3 to 432.6
+     - 397.0
    * - ``clk``
      - TT
-     - 209.9 to 305.3
-     - 277.3
+     - 210.6 to 324.3
+     - 277.6
    * - ``clk``
      - FF
-     - 163.4 to 251.0
-     - 209.3
+     - 163.9 to 260.6
+     - 209.9
    * - ``reg_clk``
      - SS
-     - 86.0 to 93.3
-     - 124.1
+     - 76.2 to 96.1
+     - 125.1
    * - ``reg_clk``
      - TT
-     - 61.4 to 67.2
-     - 85.3
+     - 55.6 to 69.7
+     - 86.3
    * - ``reg_clk``
      - FF
-     - 47.1 to 52.1
-     - 63.4
+     - 43.7 to 54.4
+     - 64.3
 
-With the driving cell, the ``clk`` registers' arrivals span 360.9 to 422.5 ps at SS, 251.1 to 307.1 ps at TT and
-188.5 to 242.1 ps at FF, a register skew of 61.5, 56.0 and 53.6 ps, and those of ``reg_clk`` span 2.9 ps or less
-(run 18, ``scripts/clock_report.tcl``). Every port's registers arrive within 30 ps of the mean at each corner, the
-furthest at -18.8 ps and +23.3 ps (both ``pass_out`` at SS). The flow's own check of the final database
+With the driving cell, the ``clk`` registers' arrivals span 360.6 to 436.2 ps at SS, 251.7 to 315.2 ps at TT and
+188.7 to 248.5 ps at FF, a register skew of 75.7, 63.5 and 59.7 ps, and those of ``reg_clk`` span 15.8, 11.2 and 8.4
+ps (run 19, ``scripts/clock_report.tcl``). Every port's registers arrive within 30 ps of the mean at each corner, the
+furthest at -18.9 ps (``pass_in`` at SS) and +21.7 ps (``host_rd`` outputs at FF). The flow's own check of the final database
 (``check-clocks``) holds every register within 45 ps of its clock's mean arrival, 5 ps inside sign-off's clock check.
-On run 18 it finds the 14,522 ``clk`` registers between 36.2 ps before the mean (at SS) and 32.8 ps after it (at FF).
+On run 19 it finds the 14,522 ``clk`` registers between 36.4 ps before the mean and 39.3 ps after it (both at SS).
 The chip's tree must deliver ``clk`` to the block's pin early by about the block's insertion, or the hold
 requirements at the block's inputs below grow by the difference.
 
@@ -295,7 +294,7 @@ register arrival of the interface's clock. The minimum delay is 0 everywhere. In
 
 ``scan_out[15]`` is timed on ``clk`` in ``func`` because ``scan_en`` reaches it through the chain's output gate.
 
-The timing models give the requirement at each pin. The worst figures of each interface in run 18's base models
+The timing models give the requirement at each pin. The worst figures of each interface in run 19's base models
 follow (``scripts/port_summary.py``), with the clock-to-output at the constraint loads. Setup and hold are counted from the clock edge at the block's clock pin, so a
 negative setup lets data arrive after the edge there.
 
@@ -308,65 +307,65 @@ negative setup lets data arrive after the edge there.
      - clock-to-output at SS, latest (ps)
      - clock-to-output at FF, earliest (ps)
    * - ``host_wr_valid``, ``host_wr_tag``, ``host_wr_data``
-     - 84.6
-     - 142.2
+     - 69.8
+     - 146.4
      -
      -
    * - ``host_wr_ready``
      -
      -
-     - 619.3
-     - 329.3
+     - 550.2
+     - 290.2
    * - ``host_rd_ready``
-     - 77.2
-     - 144.2
+     - 57.4
+     - 140.7
      -
      -
    * - ``host_rd_valid``, ``host_rd_tag``, ``host_rd_data``, ``host_rd_error``
      -
      -
-     - 571.2
-     - 255.7
+     - 578.7
+     - 254.8
    * - ``mem_rd_valid``, ``mem_rd_tag``, ``mem_rd_header``, ``mem_rd_data``
-     - 87.4
-     - 141.4
+     - 114.6
+     - 144.7
      -
      -
    * - ``mem_rd_ready``
      -
      -
-     - 535.0
-     - 278.8
+     - 544.9
+     - 283.9
    * - ``mem_wr_valid``, ``mem_wr_tag``, ``mem_wr_header``, ``mem_wr_data``
      -
      -
-     - 601.4
-     - 251.9
+     - 586.3
+     - 252.1
    * - ``mem_wr_ready``
-     - 104.3
-     - 133.7
+     - 110.9
+     - 116.0
      -
      -
    * - ``pass_in``
-     - -33.0
-     - 142.0
+     - -41.6
+     - 144.1
      -
      -
    * - ``pass_out``
      -
      -
-     - 541.8
-     - 251.0
+     - 556.3
+     - 247.1
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata[1:0]`` (``reg_clk``)
-     - 264.5
+     - 264.1
      - -4.8
      -
      -
    * - ``reg_ack``, ``reg_rdata`` (``reg_clk``)
      -
      -
-     - 263.4
-     - 116.4
+     - 273.3
+     - 111.6
 
 ``reg_wdata[31:2]`` reach no register and have no arcs. The models also carry setup arcs from ``rst_n`` and ``reg_rst_n`` to their clocks, which come from the bounded reset
 paths inside the block. The chip times both resets as asynchronous inputs, as the block does.
@@ -408,11 +407,11 @@ Pass-through bus
 
 ``pass_in[575:0]`` enters on the north edge and leaves as ``pass_out[575:0]`` on the south edge exactly two ``clk``
 cycles later, unchanged. Bit ``i`` of both buses stands at the same x, so the neighbouring channel's bus crosses the
-block in a straight line. The pins are on M5 at a pitch of 0.096 um, in index order from x = 136.6 um, with gaps at
+block in a straight line. The pins are on M5 at a pitch of 0.096 um, in index order from x = 135.7 um, with gaps at
 the M5 straps. Inside the block the bus runs on M5 and M7 between a band of first-stage flops under the north edge and
 a band of second-stage flops above the south edge. The 1,152 flops have no reset and keep running through a core
-reset. Each end has a budget of 550 ps outside the block. In run 18's models the ``pass_in`` hold requirement at FF
-is up to 142.0 ps and the latest ``pass_out`` clock-to-output at SS 541.8 ps.
+reset. Each end has a budget of 550 ps outside the block. In run 19's models the ``pass_in`` hold requirement at FF
+is up to 144.1 ps and the latest ``pass_out`` clock-to-output at SS 556.3 ps.
 
 Power
 -----
@@ -420,7 +419,7 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, at the kit's voltage of each corner. Its grid has M1 and M2 rails,
 M5, M6 and M7 straps, and M8 and M9 straps that carry nothing but power (the plan, section Floorplan, gives each
 layer's width and pitch). The M8 straps run east to west and the M9 straps south to north, all 2.0 um wide, in
-``VDD`` and ``VSS`` pairs with a strap every 4 um, centre to centre, and a pair every 8 um (run 18's database).
+``VDD`` and ``VSS`` pairs with a strap every 4 um, centre to centre, and a pair every 8 um (run 19's database).
 
 .. list-table::
    :header-rows: 1
@@ -430,12 +429,13 @@ layer's width and pitch). The M8 straps run east to west and the M9 straps south
      - M8 straps (centre y, um)
    * - ``VDD``
      - 7.36 + 8k, k = 0 to 24 (7.36 to 199.36)
-     - 7.36 + 8k, k = 0 to 18 (7.36 to 151.36)
+     - 7.36 + 8k, k = 0 to 19 (7.36 to 159.36)
    * - ``VSS``
-     - 3.36 + 8k, k = 0 to 25 (3.36 to 203.36)
+     - 3.36 + 8k, k = 0 to 24 (3.36 to 195.36)
      - 3.36 + 8k, k = 0 to 19 (3.36 to 155.36)
 
-The M9 straps run from y = 2.151 to 157.689 um and are the block's only supply pins. Power comes from the chip's bump
+The M9 straps run from y = 2.151 um to 160.360 um (``VDD``) and 159.849 um (``VSS``) and are the block's only supply
+pins. Power comes from the chip's bump
 array above the block, whose bumps alternate between ``VDD`` and ``VSS`` on a 40 um pitch. Sign-off feeds each bump
 as a 20 um pad that connects to every M9 strap of its rail under it, at points 2 um apart along the middle 16 um of
 the pad (``scripts/bump_sources.py``), with a ``VDD`` bump centred at (21.36, 21.36) um and the rails alternating
@@ -450,20 +450,20 @@ up to the bumps adds to it, so the chip's budget must leave the block its share.
    :header-rows: 1
 
    * - figure
-     - base, run 18
-     - ECO, run 18
+     - base, run 19
+     - ECO, run 19
      - source
    * - static drop on ``VDD``
-     - 2.18%
-     - 2.18%
+     - 1.73%
+     - not run
      - sign-off ir check
    * - static drop on ``VSS``
      - 1.92%
-     - 1.92%
+     - not run
      - sign-off ir check
    * - power at the sustained workload, TT
      - 70.9 mW
-     - 70.9 mW
+     - not run
      - sign-off power check, SRAM power estimated
 
 Scan
@@ -472,8 +472,8 @@ Scan
 Every flop is a scan flop (``SDFHx1`` and its larger sizes). The chains shift with ``scan_en`` at 1 and both clocks
 at 10 ns, and ``scan_out`` is held at 0 while ``scan_en`` is 0. The scan flops have only an inverted output, so each
 stage inverts, and a chain of odd length returns its pattern inverted. The lengths are from the stitching reports of
-run 18's base and of its ECO layout, and the scan shift simulation (``make scan-shift``, ``make eco-scan-shift``)
-shifted a pattern through every chain of each revision's routed database.
+run 19's base and of its ECO layout. The scan shift simulation (``make scan-shift``) shifted a pattern through
+every chain of the base's routed database; the ECO revision's (``make eco-scan-shift``) was not run on run 19.
 
 .. list-table::
    :header-rows: 1
@@ -483,41 +483,43 @@ shifted a pattern through every chain of each revision's routed database.
      - ports
      - length in flops
      - returns the pattern
-   * - 0 to 2, 5 to 10, 12 to 14
+   * - 0 to 2, 4, 6, 8 to 10, 12 to 14
      - ``clk``
      - ``scan_in[i]`` to ``scan_out[i]``
      - 968
      - unchanged
-   * - 3
+   * - 3 and 11
      - ``clk``
-     - ``scan_in[3]`` to ``scan_out[3]``
-     - 969 in the base revision, 974 in the ECO revision
-     - inverted in the base revision, unchanged in the ECO revision
-   * - 4
-     - ``clk``
-     - ``scan_in[4]`` to ``scan_out[4]``
-     - 968 in the base revision, 967 in the ECO revision
-     - unchanged in the base revision, inverted in the ECO revision
-   * - 11
-     - ``clk``
-     - ``scan_in[11]`` to ``scan_out[11]``
+     - ``scan_in[i]`` to ``scan_out[i]``
      - 969
      - inverted
+   * - 5
+     - ``clk``
+     - ``scan_in[5]`` to ``scan_out[5]``
+     - 968 in the base revision, 973 in the ECO revision
+     - unchanged in the base revision, inverted in the ECO revision
+   * - 7
+     - ``clk``
+     - ``scan_in[7]`` to ``scan_out[7]``
+     - 968 in the base revision, 967 in the ECO revision
+     - unchanged in the base revision, inverted in the ECO revision
    * - 15
      - ``reg_clk``
      - ``scan_in[15]`` to ``scan_out[15]``
-     - 56
-     - unchanged
+     - 57
+     - inverted
 
-The ECO revision's five new flops of the install starvation counter join chain 3, and the rebuild's dictionary hold
-flop, which nothing reads in that revision, leaves chain 4. The other chains keep their flops and order.
+The ECO revision's five new flops of the install starvation counter join chain 5, and the rebuild's dictionary hold
+flop, which nothing reads in that revision, leaves chain 7. The other chains keep their flops and order. The stitching
+follows the placement of each build, so the chains that change differ from build to build.
 
 Revisions
 ---------
 
 Both revisions are delivered until the customer decides between them. The ECO layout is made on the base's routed
-database, and sign-off's frozen check of the ECO revision against that database finds no change to the outline,
-ports, pins, pin order or clock tree (run 18).
+database, and sign-off's frozen check of the ECO revision against that database finds no change to the outline, ports, pins or pin order, and one change to the clock tree: the ECO
+layout's launch flop step swapped the base's clock gate ``u_reg_port.u_read_gate.u_cell`` to SLVT (sign-off's frozen
+check run alone, run 19).
 
 .. list-table::
    :header-rows: 1
@@ -526,46 +528,42 @@ ports, pins, pin order or clock tree (run 18).
      - routed database
      - difference
    * - base
-     - ``build/flow/results/asap7/mcl_lane/base``, run 18
+     - ``build/flow/results/asap7/mcl_lane/base``, run 19
      - Decoding stalls for the whole fourth pass of a rebuild, while the new generation is installed into the
        dictionaries: a read can take up to 534 cycles.
    * - ECO
-     - ``build/flow_eco/results/asap7/mcl_lane/eco``, run 18
+     - ``build/flow_eco/results/asap7/mcl_lane/eco``, run 19
      - The dictionary arbiters give decode lookups priority, installs take the cycles in which all four dictionaries
        are idle, and a 32-cycle starvation count forces one install access. A read takes at most 21 cycles, and the
-       fourth pass takes up to 16,898 cycles at full read load (interface specification, section ECO revision). In
-       run 18's sign-off bench a read during installs took at most 21 cycles, and a rebuild at full read load
-       18,340 cycles (``test=eco_install_load``).
+       fourth pass takes up to 16,898 cycles at full read load (interface specification, section ECO revision).
+       In run 18's sign-off bench, on the ECO RTL before commit e9c0dd6, a read during installs took at most 21
+       cycles, and a rebuild at full read load 18,340 cycles (``test=eco_install_load``).
 
 At the ports the two revisions differ only in timing during the fourth pass of a rebuild; the registers of the
 register map, their addresses and their bits are the same. Inside, the ECO revision adds five flops
 (``u_decoder.install_wait_count[4:0]``) on the free-running clock leaf that clocks the arbiters' freeze flops and on
-scan chain 3, and drops the rebuild's dictionary hold flop, which nothing reads in that revision. Against run 18's
-base database the ECO adds 131 cells, removes 69, resizes 22 (threshold-voltage swaps among them) and moves 17,
-within the 200 added and 300 moved that it may, and 425 nets are routed again (sign-off's frozen check, run 18).
+scan chain 5, and drops the rebuild's dictionary hold flop, which nothing reads in that revision. Against run 19's
+base database the ECO adds 220 cells, removes 112, resizes 19 and moves 4, and 631 nets are routed again (sign-off's
+frozen check, run 19); the 220 are over the 200 that it may add.
 
-The ECO revision's views are written by the same target from its own database (``make handoff-revision
-HANDOFF_REVISION=eco HANDOFF_DB=build/flow_eco/results/asap7/mcl_lane/eco NUM_CORES=2``, run 18, 20 minutes). Its GDS
-has 194 cells, against the base's 191, and its LEF and models have the same 3,389 signal pins and arc counts as the
-base's. ``clk`` to ``host_rd_valid`` reads 648.8, 456.6 and 347.7 ps at SS, TT and FF. ``mcl_lane.v`` links with
-82,045 instances and a worst slack at SS of +9.4 ps setup and +2.1 ps hold, and ``mcl_lane_physical.v`` with 199,745
-instances. The port figures (``scripts/port_summary.py``) differ from the base's above by 1.1 ps at most, except the
-latest clock-to-output of ``host_rd_valid`` at SS, 637.2 ps against 571.2 ps. The ECO's changed logic reads the
-output register's inverted output through an ``AOI22x1`` (``eco_cell_79``) on the net of the ``INVx1`` that drives the
-output buffer. That adds 6.2 fF to the inverter's 1.9 fF, and the ECO keeps the base's cell there, so the inverter
-takes 99.9 ps instead of 48.1 ps at SS, and the slower edge adds 17.9 ps in the output buffer (OpenSTA on the
-views of run 18). Every other ``host_rd`` output is within 0.6 ps of the base's at each corner. The clock tree paths
-are within 0.6 ps of the base's.
+The ECO revision's views were not written from run 19's database, which is not signed off. Run 18's ECO views,
+of the RTL before commit e9c0dd6, had the base's 3,389 signal pins and arc counts.
 
 Open items
 ----------
 
-- Sign-off's DRC ran on 68 of the die's 336 windows in each revision of run 18. The other windows were not drawn.
-- The ECO revision's ``host_rd_valid`` clock-to-output at SS is 66 ps later than the base's, from the ECO's load on
-  the base's inverter ahead of the output buffer (above). With the constraints' output delay of 450 ps its setup slack
-  at SS is +167.0 ps (OpenSTA on the views of run 18).
-- Margins are small in both revisions. Sign-off's slack check of run 18 gives +9.56 ps setup and +2.29 ps hold in
-  the base, and +9.45 ps setup and +2.12 ps hold in the ECO revision. Each worst hold path is at SS.
+- The ECO revision adds 220 cells against the 200 that it may (run 19): the patch places each gate of the changed
+  logic as a new cell. This stands as a pending item of the ECO revision's sign-off.
+- Sign-off's DRC ran on 72 of the die's 357 windows of the base in run 19. The other windows were not drawn.
+- The ECO revision's routed database misses hold by 7.6 ps at FF on the flow's extraction, at the address pin
+  ``addr_in[5]`` of ``u_decoder.g_dictionary[2].u_dictionary.u_macro`` behind the ECO's address logic (run 19).
+  The flow has no hold repair after the ECO layout's routing, and the revision is not signed off. The ECO layout
+  also swapped the base's clock gate ``u_reg_port.u_read_gate.u_cell`` to SLVT, a change of the frozen clock tree.
+- In run 18 the ECO revision's ``host_rd_valid`` clock-to-output at SS was 66 ps later than the base's, from the
+  ECO's load on the base's inverter ahead of the output buffer; with the constraints' output delay of 450 ps its
+  setup slack at SS was +167.0 ps (OpenSTA on the views of run 18).
+- Margins are small in both revisions. Sign-off's slack check of run 19 gives +2.04 ps setup (at SS) and +7.32 ps
+  hold (at FF) in the base, and +2.53 ps setup and -7.62 ps hold (at FF) in the ECO revision.
 - The static drop figures rest on 20 um bump pads fed along their middle 16 um; the chip's pad size and its own drop
   up to the bumps are the chip's to confirm.
 - The SRAM timing and power rest on typical-only views, and the SRAM cells of the GDS are empty.

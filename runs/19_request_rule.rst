@@ -174,6 +174,12 @@ the base (15 chains of 968 or 969 flops and chain 15 of 57, 654 s), the clock re
 register skew 75.7, 63.5 and 59.7 ps; every port register within 30 ps of the mean) and the floorplan check (53.7%
 after routing, 83,171 cells, 24.3% SLVT) passed.
 
+``make handoff-revision HANDOFF_REVISION=base HANDOFF_DB=build/flow/results/asap7/mcl_lane/base NUM_CORES=2`` wrote
+the base's views from 17:29 to 17:44, beside the ECO revision's routing, and read each of them back: GDS 204.552 x
+162.000 um with 189 cells, LEF and the three models with 3,389 signal pins and the arc counts of run 18, ``clk`` to
+``host_rd_valid`` 575.2, 409.7 and 314.5 ps at SS, TT and FF, ``mcl_lane.v`` with 83,180 instances at +1.2 ps setup
+and +21.1 ps hold at SS, and ``mcl_lane_physical.v`` with 202,773 instances (doc/integration.rst).
+
 The ECO layout
 --------------
 
@@ -208,6 +214,55 @@ and the patch copies each as a new cell. The repair's 89 are, by name, 31 hold, 
 buffers. A trial in a scratch copy that limited the hold repair to the changed logic's 96 endpoints, by a hold false
 path to the others during the repair, inserted 14 hold buffers against 17 and brought the repair to 86, still 217 in
 all, and was not taken. The miss is listed in ``signoff/pending`` before the ECO revision's sign-off run.
+
+The ECO revision's routing and sign-off
+---------------------------------------
+
+``make signoff-eco SIGNOFF_ARGS=--record`` in the same clone started at 17:23 from the routing of the patched
+database, since the patch's stamp stood. The routing of the changed nets stopped at 18:00 on DRT-1231 at
+``u_rebuild.work_rank_base[0][36]$_DFF_P_/SE``, a scan-enable pin that the ECO did not touch, and the retry with that
+pin's net unwired ended at 18:50 with no violation (34 minutes in the router, 34.9 GB at its peak) and no antenna
+violation. The V1 cut check found no router cut under 25 nm, the polish made 20 threshold-voltage swaps
+(worst setup -150.2 ps before them on the flow's extraction, -4.9 ps after, at ``u_reg_port.u_read_gate.u_cell/SE``,
+a path from ``scan_en``), and the layout's stamp was written at 19:15. The launch flop step then stopped with STA-2201:
+it took the start of each failing path for a register, and that path starts at the ``scan_en`` port. Commit cfb18b6
+passes over a path without a launch flop; ``make signoff-eco SIGNOFF_ARGS=--record``, started again at 19:21, made
+one clock-gate swap (+2.5 ps setup at SS), and the flow's check at 19:39 passed its clock limits at SS, TT and FF and
+stopped the build on hold:
+
+.. code-block:: text
+
+   fast   worst hold slack   -7.6 ps  FAIL
+   FAIL: hold slack -7.6 ps at fast on the flow's extraction
+   [ERROR FLW-0920] Clock report at fast: 1 failures.
+
+The path runs from ``u_rebuild.g_next[12].next[5]`` through ``eco_cell_62``, ``eco_cell_61`` and ``eco_cell_96`` to
+``u_decoder.g_dictionary[2].u_dictionary.u_macro/addr_in[5]`` in 151.5 ps, and the SRAM's clock arrives 101.2 ps
+after the flop's, with a hold requirement of 50 ps. The hold repair of the ECO layout ran before routing on estimated
+wires with 15 ps of margin, and read +15.1 ps at its worst changed endpoint; the routed wires took the rest. The
+hold miss was already in the polish's first reading after routing. No hold repair runs after the ECO layout's
+routing, so the ECO revision stops here, before sign-off.
+
+To see the rest in sign-off's terms, its size, frozen, electrical, slack and goals checks ran alone on the ECO
+revision's database (``signoff run signoff/mcl_lane_eco.toml --only frozen,slack,electrical,size,goals`` with the
+ECO build's variables and an output folder of its own, 19:40 to 19:48):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 64 s
+   FAIL  frozen       5 of 6 items passed, 322 s
+   PASS  electrical   13 of 13 items passed, 467 s
+   FAIL  slack        34 of 36 items passed, 472 s
+   SIGNOFF FAIL mcl_lane_eco (not signed off): 2 passed; failed: frozen, slack, goals; not run: ...
+
+Setup is +2.53 ps at SS, hold -7.62 ps at FF in both modes on 4 endpoints (17.7 ps in all), the worst the path
+above. The frozen check finds no change of outline, ports, pins or pin order, and one of the clock tree: the launch
+flop step's swap of the base's clock gate ``u_reg_port.u_read_gate.u_cell`` to SLVT. It counts 220 cells added, 112
+removed, 19 resized and 4 moved, and 631 nets routed again; the goals check fails ``cells_added`` (220, at most 200)
+and cannot judge the figures of the checks that did not run. The three misses are listed in ``signoff/pending``.
+
+``runs/signoff.csv`` holds the base's figures of run 19, written by its sign-off run; its ECO revision rows are
+still those of run 18, since no full sign-off run of the ECO revision was recorded.
 
 .. image:: 19_routed.png
    :width: 360

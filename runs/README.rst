@@ -194,11 +194,11 @@ that of global routing from run 07 on.
      - 12,093
      - 81,974
    * - `19 <19_request_rule.rst>`_
-     - detailed routing at e9c0dd6 (request rule), after two placement stops mended (cd8b9c0, 4068b94); stopped by hand in the timing ECO's second routing retry (DRT-1231 twice), with the flow's reading after the threshold-voltage swaps in the timing columns and the final stage's area and cells
-     - -42.6
-     - 
-     - +0.2
+     - GDS from an empty ``build/`` at e9c0dd6 (request rule), after two placement stops mended (cd8b9c0, 4068b94) and the timing ECO's stamps split (cf82495); base SIGNOFF PASS; the ECO revision routed after three corrections (53728aa, cef8ba4, cfb18b6) and stopped by the flow's check on hold (-7.6 ps at FF), with 220 cells added against 200; not signed off
+     - +2.0
+     - 0
+     - +7.3
      - 0
      - 0
-     - 12,206
-     - 81,500
+     - 12,260
+     - 83,171
