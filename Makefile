@@ -43,7 +43,7 @@ signoff-ci:
 signoff: eco
 	mkdir -p build
 	status=0; \
-	$(MAKE) eco-flops > build/eco_layout.log 2>&1 || { status=1; echo "make eco-flops failed (build/eco_layout.log)"; }; \
+	$(MAKE) eco-close > build/eco_layout.log 2>&1 || { status=1; echo "make eco-close failed (build/eco_layout.log)"; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 & signoff=$$!; \
 	revision=; \
 	if [ $$status = 0 ]; then $(MAKE) signoff-eco > build/signoff_eco_revision.log 2>&1 & revision=$$!; fi; \
@@ -91,6 +91,7 @@ eco-lockstep: eco-rtl eco-tb
 	$(PYTHON) eco/lockstep.py
 
 -include flow/eco.mk
+-include flow/eco_signoff.mk
 
 .PHONY: scan-shift
 

@@ -29,12 +29,7 @@ name_digest = $(shell echo '$(notdir $(1))' | sha256sum | cut -c1-16)
 ECO_LAYOUT_STAMP := $(ECO_STAMPS)/eco_layout-$(call digest,$(ECO_LAYOUT_INPUTS))-$(call name_digest,$(ECO_BASE_STAMP))
 # the synthesis and patch part, up to 7_eco_patched.odb, stamped apart so that the routing can start later on its own
 ECO_PATCH_STAMP := $(ECO_STAMPS)/eco_patch-$(call digest,$(ECO_LAYOUT_INPUTS))-$(call name_digest,$(ECO_BASE_STAMP))
-# the launch flop swaps after the ECO layout, a stage of their own on its final database
-ECO_FLOPS_INPUTS = $(FLOW_DIR)/eco_layout_flops.tcl $(PROJECT_DIR)/scripts/clock_report.tcl $(wildcard $(PROJECT_DIR)/constraints/*)
-ECO_FLOPS_STAMP := $(ECO_STAMPS)/eco_flops-$(call digest,$(ECO_FLOPS_INPUTS))-$(call name_digest,$(ECO_LAYOUT_STAMP))
-
-.PHONY: eco-layout eco-patched eco-layout-stage eco-patch eco-route eco-synth eco-scan-shift eco-gate-install \
-	eco-design signoff-eco eco-flops
+.PHONY: eco-layout eco-patched eco-layout-stage eco-patch eco-route eco-synth
 
 eco-layout: $(ECO_LAYOUT_STAMP)
 
@@ -50,21 +45,6 @@ $(ECO_PATCH_STAMP): | $(FINAL_STAMP) eco-rtl
 $(ECO_LAYOUT_STAMP): $(ECO_PATCH_STAMP)
 	rm -f $(ECO_STAMPS)/eco_layout-*
 	$(MAKE) eco-route
-	touch $@
-
-# SLVT launch flops on the setup misses that the layout's gate swaps leave, then the GDS again and the flow's check of
-# the final database (check-clocks in flow/flow.mk)
-eco-flops: $(ECO_FLOPS_STAMP)
-
-$(ECO_FLOPS_STAMP): $(ECO_LAYOUT_STAMP)
-	rm -f $(ECO_STAMPS)/eco_flops-*
-	$(ECO_LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout_flops.tcl RUN_LOG_NAME_STEM=7_eco_flops_choose \
-		ECO_FLOPS_STEP=choose
-	$(ECO_LATE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_layout_flops.tcl RUN_LOG_NAME_STEM=7_eco_flops_apply \
-		ECO_FLOPS_STEP=apply
-	$(ECO_LATE_ORFS) do-gds
-	$(MAKE) -f $(FLOW_DIR)/flow.mk check-clocks CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
-		CLOCK_STEM=eco_check_clocks
 	touch $@
 
 # the ECO's own steps, without the base stages, on the database in ECO_BASE
@@ -112,37 +92,3 @@ eco-route:
 eco-synth:
 	$(ECO_ORFS) clean_synth
 	$(ECO_ORFS) do-yosys-canonicalize do-yosys
-
-# shift through every chain of the ECO netlist
-eco-scan-shift:
-	$(PYTHON) $(PROJECT_DIR)/scripts/scan_shift.py --db $(ECO_RESULTS)/6_final.odb \
-		--chains $(ECO_REPORTS)/scan_chains.txt --build $(ECO_BUILD)/scan
-
-# the install runs of eco/bench_runs on the routed ECO netlist, with the bench that make eco-tb wrote
-eco-gate-install:
-	$(PYTHON) $(PROJECT_DIR)/scripts/eco_gate_install.py --netlist $(ECO_RESULTS)/6_final.v \
-		--build $(ECO_BUILD)/gate_install
-
-# the ECO's design description for sign-off: design.json with the ECO RTL and the ECO bench of build/eco
-eco-design:
-	mkdir -p $(PROJECT_DIR)/build/eco
-	sed -e 's|"rtl/|"build/eco/rtl/|g' -e 's|"tb/|"build/eco/tb/|g' $(PROJECT_DIR)/design.json \
-		> $(PROJECT_DIR)/build/eco/design.json
-
-# The ECO layout starts from the base's final database once the timing ECO has run. A second make builds it, so
-# that its stamp is named after the timing ECO's. Sign-off runs beside the scan shift, the gate-level install runs
-# and the floorplan check of the ECO revision's final database (utilization and the SLVT share, which sign-off does
-# not measure), and any of them failing fails the target.
-ECO_SIGNOFF_VARS = -D eco_build=$(patsubst $(PROJECT_DIR)/%,%,$(ECO_BUILD)) -D eco_base=$(patsubst $(PROJECT_DIR)/%,%,$(ECO_BASE))
-signoff-eco: eco eco-rtl eco-tb eco-design
-	$(MAKE) eco-flops
-	cd $(PROJECT_DIR); \
-	signoff run signoff/mcl_lane_eco.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_VARS) \
-		--out build/signoff/mcl_lane_eco $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1 & signoff=$$!; \
-	status=0; \
-	$(MAKE) eco-scan-shift || status=1; \
-	$(MAKE) eco-gate-install || status=1; \
-	$(MAKE) check-floorplan PLACED_DB=$(ECO_RESULTS)/6_final.odb FLOORPLAN_STAGE=final || status=1; \
-	wait $$signoff || status=1; \
-	cat build/signoff_eco.log; \
-	exit $$status

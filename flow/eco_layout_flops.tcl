@@ -6,7 +6,8 @@
 # block's own constraints and its extraction and writes the swaps to 7_eco_flop_swaps.txt; ECO_FLOPS_STEP=apply
 # applies them to a fresh copy of the database with swapMaster, writes the final views and extracts again, as
 # flow/eco_layout_polish.tcl does. The step runs on 6_final in place: on a database whose swaps are made it finds no
-# RVT launch flop on a failing path and writes no swap.
+# RVT launch flop on a failing path and writes no swap. Clock gates keep their masters, since the ECO revision's clock
+# tree is frozen: a setup miss at a gate's enable is closed in flow/eco_layout_close.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_FLOPS_STEP)
 set swap_file $::env(RESULTS_DIR)/7_eco_flop_swaps.txt
@@ -57,35 +58,6 @@ if {$step eq "choose"} {
       utl::info FLW 1151 "[get_full_name $flop] swapped to ${stem}_SL: setup [format %.1f [expr {$setup * 1e12}]] to\
         [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {$hold * 1e12}]] to\
         [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
-    }
-  }
-  # Clock gates whose enable check still fails or keeps less than 5 ps at SS go to SLVT, which shortens the latch's
-  # setup. The scan enable reaches the reg_clk gates' SE pins across the 1 ns between the nearest edges of the two
-  # clocks, where an RVT ICGx8DC asks 111 ps of setup at SS: build B of run record 16 kept +3.0 ps there in the base
-  # and -0.6 ps in the ECO revision, whose tree moved the port's clk-referred arrival 3.6 ps later; the SLVT gate took
-  # the ECO revision's path to +46.7 ps. A gate whose swap takes the worst hold below its figure before the swap, or
-  # below 5 ps, is swapped back. find_timing_paths reads slack in the SDC's unit, ps; sta::worst_slack_cmd
-  # answers in seconds.
-  set gates {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 5] {
-    # an output port is no gate
-    if {[catch {get_cells -of_objects [get_property $path endpoint]} gate] || [llength $gate] != 1} {
-      continue
-    }
-    if {[regexp {^ICG.*_R$} [get_property $gate ref_name]]} {
-      lappend gates $gate
-    }
-  }
-  foreach gate [lsort -unique $gates] {
-    set master [get_property $gate ref_name]
-    regexp {^(ICG.*)_R$} $master -> stem
-    set hold [sta::worst_slack_cmd min]
-    replace_cell $gate ${stem}_SL
-    if {[sta::worst_slack_cmd min] < min($hold, 5e-12)} {
-      replace_cell $gate $master
-      utl::info FLW 1179 "[get_full_name $gate] kept at $master, for hold."
-    } else {
-      utl::info FLW 1180 "[get_full_name $gate] swapped to ${stem}_SL."
     }
   }
   # Pins over the slew limit at SS on the routed extraction: the ECO moved loads of u_sampler.sampler_busy's QN

@@ -124,15 +124,16 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 	cp $(RESULTS)/6_final.spef $(RESULTS)/6_final_route.spef
 	touch $@
 
-# The V1 cut repair (flow/cut_repair.tcl) on a routed database $(2), with the ORFS call $(1) and the logs in $(3):
-# where the router stops on a pin without an access point (DRT-1231), twice more with the nets of the pins it named.
-cut_repair = $(1) run RUN_SCRIPT=$(FLOW_DIR)/cut_repair.tcl RUN_LOG_NAME_STEM=7_cut_repair CUT_DB=$(2) || { \
-		grep -q 'DRT-1231' $(3)/7_cut_repair.log && \
-		{ $(1) run RUN_SCRIPT=$(FLOW_DIR)/cut_repair.tcl RUN_LOG_NAME_STEM=7_cut_repair_retry CUT_DB=$(2) \
-			ECO_ROUTE_LOGS='$(3)/7_cut_repair.log' || \
-		{ grep -q 'DRT-1231' $(3)/7_cut_repair_retry.log && \
-		  $(1) run RUN_SCRIPT=$(FLOW_DIR)/cut_repair.tcl RUN_LOG_NAME_STEM=7_cut_repair_retry2 CUT_DB=$(2) \
-			ECO_ROUTE_LOGS='$(3)/7_cut_repair.log $(3)/7_cut_repair_retry.log'; }; }; }
+# The V1 cut repair (flow/cut_repair.tcl) on a routed database $(2), with the ORFS call $(1) and the logs in $(3), their
+# names ending in $(4) where given: where the router stops on a pin without an access point (DRT-1231), twice more with
+# the nets of the pins it named.
+cut_repair = $(1) run RUN_SCRIPT=$(FLOW_DIR)/cut_repair.tcl RUN_LOG_NAME_STEM=7_cut_repair$(4) CUT_DB=$(2) || { \
+		grep -q 'DRT-1231' $(3)/7_cut_repair$(4).log && \
+		{ $(1) run RUN_SCRIPT=$(FLOW_DIR)/cut_repair.tcl RUN_LOG_NAME_STEM=7_cut_repair$(4)_retry CUT_DB=$(2) \
+			ECO_ROUTE_LOGS='$(3)/7_cut_repair$(4).log' || \
+		{ grep -q 'DRT-1231' $(3)/7_cut_repair$(4)_retry.log && \
+		  $(1) run RUN_SCRIPT=$(FLOW_DIR)/cut_repair.tcl RUN_LOG_NAME_STEM=7_cut_repair$(4)_retry2 CUT_DB=$(2) \
+			ECO_ROUTE_LOGS='$(3)/7_cut_repair$(4).log $(3)/7_cut_repair$(4)_retry.log'; }; }; }
 
 # timing closure on the routed database: threshold-voltage swaps in place, then clock-net splits chosen at TT,
 # slew, setup and hold repair with the changed nets routed again (where the router stops on a pin without an access
