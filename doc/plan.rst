@@ -460,18 +460,21 @@ crossings between ``reg_clk`` and ``clk`` and the two reset inputs are bounded b
 about 380 ps for the port buffer and a tree of three levels. The 58 ``reg_clk`` flops and gates see it across the
 1 ns between the nearest edges of the two clocks, which leaves about 150 ps after the port, so they have a branch of
 one level of their own. An RVT ``ICGx8DC`` asks 111 ps of setup on that pin at SS, which left
-the read-data gates of ``u_reg_port`` at +3.0 ps in one build and -0.6 ps in its ECO revision, so the last
-threshold-voltage swaps of both revisions put any clock gate whose enable check keeps under 5 ps at SS into SLVT
-(+46.7 ps there). ``scan_out[15]``, which ``scan_en`` reaches through the chain's output gate, is timed on
+the read-data gates of ``u_reg_port`` at +3.0 ps in one build and -0.6 ps in its ECO revision. The base's last
+threshold-voltage swaps therefore put any clock gate whose enable check keeps under 5 ps at SS into SLVT (+46.7 ps
+there). The ECO revision's clock tree is frozen, so its closure moves such a gate's enable pin one buffer earlier in
+the scan-enable tree instead (-4.9 to +20.1 ps in run 19). ``scan_out[15]``, which ``scan_en`` reaches through the chain's output gate, is timed on
 ``clk`` in ``func`` for the same reason, and ``scan_in[15]`` on ``reg_clk``.
 
 The flow ends each revision's layout with a check of its own on its extraction, inside sign-off's limits by a margin
 that covers the spread between builds, since detailed routing does not repeat from one build to the next: every clock
 pin of a register, clock gate or SRAM at most 55 ps at TT (sign-off: 60 ps on register clock pins), every port
 register within 25 ps of the mean arrival of ``clk`` at SS, TT and FF (30 ps in the project's clock report), and no
-negative setup at SS or hold at FF. Hold is repaired to 15 ps after routing in both revisions: with 10 ps, one build
+negative setup at SS or hold at FF. Hold is repaired to 15 ps after routing in the base: with 10 ps, one build
 signed off at +5.4 ps and a second build of the same flow inputs at +5.2 ps for the base revision and +1.4 ps for the
-ECO revision, so routing and the later threshold-voltage swaps took up to 9 ps of it. The swaps of launch flops that
+ECO revision, so routing and the later threshold-voltage swaps took up to 9 ps of it. The ECO layout repairs the
+changed logic's hold to 15 ps on estimated wires before routing, and its closure on the routed database puts a delay
+cell in front of each register or macro pin still under 6 ps. The swaps of launch flops that
 follow are undone where hold would fall below 5 ps. A miss of the check stops the flow with an error that names it.
 The check reads each corner in a session of its own and the extraction before the constraints, as sign-off's timing
 does, since the port budgets count from the register that the constraints find nearest the mean arrival when they
