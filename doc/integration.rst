@@ -4,9 +4,8 @@ mcl_lane integration
 ``mcl_lane`` is a flat hard block of 204.552 by 162.000 um in ASAP7 with nine SRAM macros, timed at 1.0 GHz on its
 core clock. The chip carries eight instances, two for each DDR5 channel. The base revision's figures below come
 from run 19, the routed database of run record 19, and its views. The ECO revision's figures come from the ECO layout
-on run 19's base, also run 19. The base passed sign-off in run 19. The ECO revision of the current RTL is not
-signed off: its routed database misses hold by 7.6 ps at FF on the flow's extraction, and its views were not
-written (Open items). Each figure names the run or check that gave it.
+on run 19's base with its closure, also run 19, and its views. Both revisions passed sign-off in run 19. Each figure names the run or
+check that gave it.
 
 Views
 -----
@@ -105,6 +104,13 @@ an error on a port that belongs to no interface or a model without the arcs that
      - linked on the cell views, with ``mcl_lane_shift.sdc`` and the parasitics, without a warning
      - 202,773 instances. The check reports 409 drivers without parasitics and stops on any of them that has a
        load, so every driver with a load is annotated.
+
+The ECO revision's views (``make handoff-revision HANDOFF_REVISION=eco
+HANDOFF_DB=build/flow_eco/results/asap7/mcl_lane/eco NUM_CORES=2``, run 19, 21 minutes beside a sign-off run) passed
+the same checks: a GDS of 204.552 x 162.000 um with 191 cells, 3,389 signal pins in the LEF and in each model, the
+same arc counts, ``clk`` to ``host_rd_valid`` 587.2 ps at SS, 418.3 ps at TT and 320.4 ps at FF, ``mcl_lane.v`` with
+83,298 instances at +2.5 ps setup and +22.1 ps hold at SS, and ``mcl_lane_physical.v`` with 202,849 instances and
+409 drivers without parasitics, none of them with a load.
 
 Pins
 ----
@@ -246,8 +252,10 @@ ps (run 19, ``scripts/clock_report.tcl``). Every port's registers arrive within 
 furthest at -18.9 ps (``pass_in`` at SS) and +21.7 ps (``host_rd`` outputs at FF). The flow's own check of the final database
 (``check-clocks``) holds every register within 45 ps of its clock's mean arrival, 5 ps inside sign-off's clock check.
 On run 19 it finds the 14,522 ``clk`` registers between 36.4 ps before the mean and 39.3 ps after it (both at SS).
-The chip's tree must deliver ``clk`` to the block's pin early by about the block's insertion, or the hold
-requirements at the block's inputs below grow by the difference.
+In the ECO revision's models the clock tree paths are at most 2.7 ps longer (``clk`` 291.3 to 435.3 ps at SS), and
+the flow's check of its final database gives mean register arrivals of 398.3, 278.5 and 210.6 ps and a register
+skew of 75.8, 63.6 and 59.9 ps at SS, TT and FF (run 19). The chip's tree must deliver ``clk`` to the block's pin early
+by about the block's insertion, or the hold requirements at the block's inputs below grow by the difference.
 
 Port timing
 -----------
@@ -367,6 +375,9 @@ negative setup lets data arrive after the edge there.
      - 273.3
      - 111.6
 
+In the ECO revision's models (run 19) every figure of this table is within 2.6 ps of the base's; the largest
+differences are ``host_wr_ready`` at 552.8 ps and ``pass_in`` at -43.5 ps of setup at SS.
+
 ``reg_wdata[31:2]`` reach no register and have no arcs. The models also carry setup arcs from ``rst_n`` and ``reg_rst_n`` to their clocks, which come from the bounded reset
 paths inside the block. The chip times both resets as asynchronous inputs, as the block does.
 
@@ -455,15 +466,15 @@ up to the bumps adds to it, so the chip's budget must leave the block its share.
      - source
    * - static drop on ``VDD``
      - 1.73%
-     - not run
+     - 1.73%
      - sign-off ir check
    * - static drop on ``VSS``
      - 1.92%
-     - not run
+     - 1.92%
      - sign-off ir check
    * - power at the sustained workload, TT
      - 70.9 mW
-     - not run
+     - 70.9 mW
      - sign-off power check, SRAM power estimated
 
 Scan
@@ -472,8 +483,8 @@ Scan
 Every flop is a scan flop (``SDFHx1`` and its larger sizes). The chains shift with ``scan_en`` at 1 and both clocks
 at 10 ns, and ``scan_out`` is held at 0 while ``scan_en`` is 0. The scan flops have only an inverted output, so each
 stage inverts, and a chain of odd length returns its pattern inverted. The lengths are from the stitching reports of
-run 19's base and of its ECO layout. The scan shift simulation (``make scan-shift``) shifted a pattern through
-every chain of the base's routed database; the ECO revision's (``make eco-scan-shift``) was not run on run 19.
+run 19's base and of its ECO layout. The scan shift simulation shifted a pattern through every chain of each revision's routed database
+(``make scan-shift`` and ``make eco-scan-shift``, run 19; 2,010 shift cycles at 10 ns).
 
 .. list-table::
    :header-rows: 1
@@ -517,9 +528,9 @@ Revisions
 ---------
 
 Both revisions are delivered until the customer decides between them. The ECO layout is made on the base's routed
-database, and sign-off's frozen check of the ECO revision against that database finds no change to the outline, ports, pins or pin order, and one change to the clock tree: the ECO
-layout's launch flop step swapped the base's clock gate ``u_reg_port.u_read_gate.u_cell`` to SLVT (sign-off's frozen
-check run alone, run 19).
+database, and sign-off's frozen check of the ECO revision against that database finds no change to the outline,
+ports, pins, pin order or clock tree other than the listed new sinks of the install starvation counter and the
+removed dictionary hold flop (run 19).
 
 .. list-table::
    :header-rows: 1
@@ -536,34 +547,25 @@ check run alone, run 19).
      - The dictionary arbiters give decode lookups priority, installs take the cycles in which all four dictionaries
        are idle, and a 32-cycle starvation count forces one install access. A read takes at most 21 cycles, and the
        fourth pass takes up to 16,898 cycles at full read load (interface specification, section ECO revision).
-       In run 18's sign-off bench, on the ECO RTL before commit e9c0dd6, a read during installs took at most 21
+       In run 19's gate-level install runs on the routed ECO netlist, a read during installs took at most 21
        cycles, and a rebuild at full read load 18,340 cycles (``test=eco_install_load``).
 
 At the ports the two revisions differ only in timing during the fourth pass of a rebuild; the registers of the
 register map, their addresses and their bits are the same. Inside, the ECO revision adds five flops
 (``u_decoder.install_wait_count[4:0]``) on the free-running clock leaf that clocks the arbiters' freeze flops and on
 scan chain 5, and drops the rebuild's dictionary hold flop, which nothing reads in that revision. Against run 19's
-base database the ECO adds 220 cells, removes 112, resizes 19 and moves 4, and 631 nets are routed again (sign-off's
-frozen check, run 19); the 220 are over the 200 that it may add.
-
-The ECO revision's views were not written from run 19's database, which is not signed off. Run 18's ECO views,
-of the RTL before commit e9c0dd6, had the base's 3,389 signal pins and arc counts.
+base database the ECO adds 185 cells, removes 67, resizes 24 and moves 4, and 651 nets are routed again (sign-off's
+frozen check, run 19). 45 of the cells that it places stand on the sites of removed base cells of their function
+and keep those cells' names, so that a base cell there is rewired, and resized where the drive differs.
 
 Open items
 ----------
 
-- The ECO revision adds 220 cells against the 200 that it may (run 19): the patch places each gate of the changed
-  logic as a new cell. This stands as a pending item of the ECO revision's sign-off.
-- Sign-off's DRC ran on 72 of the die's 357 windows of the base in run 19. The other windows were not drawn.
-- The ECO revision's routed database misses hold by 7.6 ps at FF on the flow's extraction, at the address pin
-  ``addr_in[5]`` of ``u_decoder.g_dictionary[2].u_dictionary.u_macro`` behind the ECO's address logic (run 19).
-  The flow has no hold repair after the ECO layout's routing, and the revision is not signed off. The ECO layout
-  also swapped the base's clock gate ``u_reg_port.u_read_gate.u_cell`` to SLVT, a change of the frozen clock tree.
-- In run 18 the ECO revision's ``host_rd_valid`` clock-to-output at SS was 66 ps later than the base's, from the
-  ECO's load on the base's inverter ahead of the output buffer; with the constraints' output delay of 450 ps its
-  setup slack at SS was +167.0 ps (OpenSTA on the views of run 18).
+- Sign-off's DRC ran on 72 of the die's 357 windows of each revision in run 19. The other windows were not drawn.
+- The ECO revision's ``host_rd_valid`` clock-to-output at SS is 587.2 ps against the base's 575.2 ps (run 19's
+  views); both meet setup in sign-off's slack check (run 19).
 - Margins are small in both revisions. Sign-off's slack check of run 19 gives +2.04 ps setup (at SS) and +7.32 ps
-  hold (at FF) in the base, and +2.53 ps setup and -7.62 ps hold (at FF) in the ECO revision.
+  hold (at FF) in the base, and +2.55 ps setup (at SS) and +5.36 ps hold (at FF) in the ECO revision.
 - The static drop figures rest on 20 um bump pads fed along their middle 16 um; the chip's pad size and its own drop
   up to the bumps are the chip's to confirm.
 - The SRAM timing and power rest on typical-only views, and the SRAM cells of the GDS are empty.

@@ -261,11 +261,99 @@ flop step's swap of the base's clock gate ``u_reg_port.u_read_gate.u_cell`` to S
 removed, 19 resized and 4 moved, and 631 nets routed again; the goals check fails ``cells_added`` (220, at most 200)
 and cannot judge the figures of the checks that did not run. The three misses are listed in ``signoff/pending``.
 
-``runs/signoff.csv`` holds the base's figures of run 19, written by its sign-off run; its ECO revision rows are
-still those of run 18, since no full sign-off run of the ECO revision was recorded.
+The ECO revision's closure
+--------------------------
+
+Commit 7dac0ad adds a closure stage after the launch flop step, on the ECO revision's routed database
+(``flow/eco_layout_close.tcl``, ``make eco-close``), and takes the clock-gate swap out of the launch flop step. The
+stage moves a clock gate's enable pin that misses setup one buffer earlier in its data path, puts a delay cell in
+front of each register or macro pin under 6 ps of hold, and lets a cell that the ECO adds take the site and name of a
+removed base cell of its function nearby, where the site is free and the slack through the cell stays above its
+margin; then the changed nets are routed again as in the base's timing ECO, with the V1 cut check, the final views
+and the flow's check. The ECO rules after the layout moved from ``flow/eco.mk`` to ``flow/eco_signoff.mk``.
+
+The clone was brought to 7dac0ad. ``flow/eco.mk`` is an input of the ECO layout's stamps, and only its rules after
+the layout changed, so the patch's and the layout's stamps were renamed by hand to their new names rather than
+routing the ECO again. The launch flop step of the earlier attempt had already swapped the gate in ``6_final.odb``
+in place, so the layout's last steps (final report, polish choose and apply, GDS) ran again from its
+``6_1_fill.odb`` with the committed scripts, ending at 21:31. They made the same 20 swaps with the same figures, and
+the stage started from the layout's own final database.
+
+Trials of the closure script on that database, which wrote only its ``7_eco_placed.odb`` (written again by
+the stage), found that an estimate of a net alone does not tell the timer that its delays changed: a cell moved 20 um
+read the same slack. The stage therefore
+connects each pin of a cell again after it moves, which does, and compares each move with the estimate of its own
+nets at both places. Its first form also took a base buffer into a region by ``flow/join_regions.tcl`` while that
+buffer was held outside it (DPL-0033); the stage now legalizes its delay cells in no region.
+
+``make signoff-eco SIGNOFF_ARGS=--record`` started at 22:07. The launch flop step chose no swap (22:16). The closure
+ran from 22:17 to 22:24:
+
+.. code-block:: text
+
+   [INFO FLW-1193] u_reg_port.u_read_gate.u_cell/SE moves from scan_enable_1319 to scan_enable_register, ahead of
+                   scan_enable_buffer_1319: setup -4.9 to 20.1 ps, at the net's driver -4.9 to 20.1 ps, hold 197.2 ps.
+   [INFO FLW-1197] eco_hold_7 (HB1xp67_ASAP7_75t_R) in front of
+                   u_decoder.g_dictionary[2].u_dictionary.u_macro/addr_in[5]: hold -7.6 to 15.6 ps, setup 128.7 to
+                   71.0 ps.
+   [INFO FLW-1198] 10 delay cells placed; placement violations .
+   [INFO FLW-1203] 112 nets touched, the wires of 0 removed; 45 cells on removed base cells' sites. Against the
+                   base, before fill: 185 cells added, 24 resized, 4 moved.
+
+The ten delay cells went in front of dictionary address and write-enable pins between -7.6 and +5.6 ps of hold, each
+an ``HB1xp67``. Of the 45 cells that took a removed base cell's site, 31 are hold buffers of the ECO layout's repair
+and delay cells of the closure on the sites of the base's hold buffers, 12 are gates of the patch and 2 other buffers
+of its repair. 51 other pairs, of 19 cells (13 of them gates of the changed logic), stayed, on setup. The worst slack that the stage prints after the
+reuse (-28.8 ps setup) is that of the estimated nets of cells that stayed, whose routed wires are kept; the global
+router's incremental end takes the wires of the nets that it routes again, as in the base's timing ECO, hence "0
+removed". Routing of the changed nets ran from 22:24 to 23:07 (30 minutes 50 seconds in the router, 33.4 GB at its
+peak): 817 violations after the first pass, none at the end, no DRT-1231 and no antenna violation. The V1 cut check
+found no pair under 25 nm. The final database read +2.5 ps setup at SS and +5.4 ps hold at FF on the flow's
+extraction, and the flow's check passed at 23:19: clock pins at most 53.0 ps at TT, every port register within its
+25 ps, ``clk`` registers from -34.9 to +40.9 ps of the mean at SS.
+
+Sign-off started at 23:19 beside the ECO scan shift (which passed: 16 chains, 2,010 shift cycles, 538.5 s). Its slack
+check failed only on the pending hold row, under which nothing failed any more, and a frozen check run alone
+(``--only frozen``, an output folder of its own) failed only on the pending clock-tree row and counted 185 cells added,
+67 removed, 24 resized, 4 moved and 651 nets routed again. The run was stopped at 23:35. Commit 7d12eb6 was to take
+the three pending rows of the ECO revision out, but the command that emptied the file stopped on ``grep``'s status
+for an empty result, and the commit left the file as it was. ``make signoff-eco SIGNOFF_ARGS=--record``, started
+again at 23:41 on the same database since every stamp stood, failed frozen and slack on the same stale rows and was
+stopped at 00:03. Commit 080e18b emptied ``signoff/pending``, and the run started again at 00:03.
+
+It ended at 01:41 (97 minutes on six cores), beside the ECO scan shift (pass), the four gate-level install runs
+(pass; a read during installs took at most 21 cycles, a rebuild at full load 18,340 cycles) and the floorplan check
+(53.7% utilization, 83,289 cells, 24.3% SLVT; pass):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 573 s
+   PASS  slack        36 of 36 items passed, 1279 s
+   PASS  gatesim      24 of 24 items passed, 5004 s
+   PASS  drc          3 of 3 items passed, 5371 s
+   PASS  clocks       16 of 16 items passed, 5804 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS mcl_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Setup is +2.55 ps at SS, hold +5.36 ps at FF (+22.08 ps at SS), the worst slew 312.9 ps at SS, clock pins at most
+47.9 ps at TT, every ``clk`` register within 40.9 ps of the mean, 1.73% and 1.92% of static drop, 70.9 mW. The frozen
+check counts 185 cells added, 67 removed, 24 resized and 4 moved, and 651 nets routed again. Coverage is 99.0% of
+lines and 98.4% of branches, and the mutants 30 of 30 and 18 of 20 in control (survivors 98 and 106).
+
+``make handoff-revision HANDOFF_REVISION=eco HANDOFF_DB=build/flow_eco/results/asap7/mcl_lane/eco NUM_CORES=2``
+wrote the ECO revision's views beside the first sign-off run, from 23:20 to 23:41, and read each of them back: GDS of
+191 cells, 3,389 signal pins in the LEF and each model with the base's arc counts, ``clk`` to ``host_rd_valid``
+587.2, 418.3 and 320.4 ps at SS, TT and FF, ``mcl_lane.v`` with 83,298 instances at +2.5 ps setup and +22.1 ps hold at
+SS (doc/integration.rst).
+
+``runs/signoff.csv`` holds the figures of both revisions of run 19, each written by its sign-off run.
 
 .. image:: 19_routed.png
    :width: 360
    :alt: signal wires of mcl_lane on M2 to M7, base revision, run 19, final database
 
 The picture is the base's final database after the polish (``6_final.odb``, ``make layout-image``), M2 to M7.
+
+.. image:: 19_routed_eco.png
+   :width: 360
+   :alt: signal wires of mcl_lane on M2 to M7, ECO revision, run 19, final database after the closure

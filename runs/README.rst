@@ -194,7 +194,7 @@ that of global routing from run 07 on.
      - 12,093
      - 81,974
    * - `19 <19_request_rule.rst>`_
-     - GDS from an empty ``build/`` at e9c0dd6 (request rule), after two placement stops mended (cd8b9c0, 4068b94) and the timing ECO's stamps split (cf82495); base SIGNOFF PASS; the ECO revision routed after three corrections (53728aa, cef8ba4, cfb18b6) and stopped by the flow's check on hold (-7.6 ps at FF), with 220 cells added against 200; not signed off
+     - GDS from an empty ``build/`` at e9c0dd6 (request rule), after two placement stops mended (cd8b9c0, 4068b94) and the timing ECO's stamps split (cf82495); base SIGNOFF PASS; the ECO revision routed after three corrections (53728aa, cef8ba4, cfb18b6), then closed on its routed database (7dac0ad: clock-gate enable, 10 delay cells, 45 reused base sites) and SIGNOFF PASS (+2.55 ps setup, +5.36 ps hold, 185 cells added)
      - +2.0
      - 0
      - +7.3

@@ -24,16 +24,16 @@ mcl_lane_eco,bench_read_latency_cycles,20
 mcl_lane_eco,bench_rebuild_cycles,2940
 mcl_lane_eco,bench_rebuild_read_latency_cycles,21
 mcl_lane_eco,bench_write_cycles_per_line,8
-mcl_lane_eco,cell_area_um2,12102.5
-mcl_lane_eco,core_area_um2,31341.6
-mcl_lane_eco,die_area_um2,32902.7
+mcl_lane_eco,cell_area_um2,12276.3
+mcl_lane_eco,core_area_um2,31572.6
+mcl_lane_eco,die_area_um2,33137.4
 mcl_lane_eco,excepted_endpoints,188
 mcl_lane_eco,exceptions,7
-mcl_lane_eco,hold_slack_ns,0.002117
+mcl_lane_eco,hold_slack_ns,0.005358
 mcl_lane_eco,max_delays_ns,1
 mcl_lane_eco,period_ns,1
-mcl_lane_eco,power_mw,70.8919
-mcl_lane_eco,setup_slack_ns,0.009449
-mcl_lane_eco,synth_cells,65771
-mcl_lane_eco,timed_endpoints,80841
-mcl_lane_eco,wire_length_um,770018
+mcl_lane_eco,power_mw,70.9436
+mcl_lane_eco,setup_slack_ns,0.002548
+mcl_lane_eco,synth_cells,66454
+mcl_lane_eco,timed_endpoints,80801
+mcl_lane_eco,wire_length_um,784948

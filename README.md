@@ -26,23 +26,15 @@ reason from a report, a review finding or a failing test.
 ## Targets and results
 
 Run 19 (run record 19) laid out both revisions of the current RTL from an empty `build/`, on a clean clone of the
-main branch. `make signoff SIGNOFF_ARGS=--record` started at synthesis. It was started again in the same clone after
-each of three corrections of the flow (commits cd8b9c0 and 4068b94, placement regions; cf82495, the timing ECO's
-stamps) and once after the machine stopped it, each time from the first stage whose inputs had changed or that had
-not ended. It ran the base through the polish, the flow's check, sign-off and the project's own checks. Its ECO
-layout stopped in the hold repair (RSZ-3009). After two corrections (53728aa and cef8ba4) `make signoff-eco
-SIGNOFF_ARGS=--record` in the same clone routed the ECO revision, and after a third (cfb18b6, launch flop swaps) its
-flow's check stopped it before sign-off on a hold miss of -7.6 ps at FF.
+main branch, with `make signoff SIGNOFF_ARGS=--record` for the base and `make signoff-eco SIGNOFF_ARGS=--record` for
+the ECO revision, in the same clone. It was started again after each correction of the flow and once after the
+machine stopped it, each time from the first stage whose inputs had changed or that had not ended (run record 19).
 
 The base gave SIGNOFF PASS with 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and record do not
-apply; the clone holds no copy of the specification's lock folder), and its own checks passed.
-The ECO revision has no signed-off layout. Its routed database misses hold by 7.6 ps at FF on the flow's extraction,
-at a dictionary SRAM's address pin behind the ECO's new address logic
-(`u_decoder.g_dictionary[2].u_dictionary.u_macro/addr_in[5]`), and it adds 220 cells against the 200 that it may;
-sign-off's size, frozen, electrical, slack and goals checks, run alone on it, failed frozen (a base clock gate swapped
-to SLVT by the launch flop step), slack (hold) and goals (`cells_added`), and `signoff/pending` lists the three. `make
-handoff-revision` wrote the base's hand-off views from its database in the same clone (doc/integration.rst); the ECO
-revision's views were not written.
+apply; the clone holds no copy of the specification's lock folder), and its own checks passed. The ECO revision gave SIGNOFF PASS with 28 checks passed (lock, antenna, rebuilt, levels, faults and record do not
+apply), 185 cells added against the 200 that it may, and its own checks passed.
+`make handoff-revision` wrote both revisions' hand-off views from their databases in the same clone and read each
+of them back (doc/integration.rst).
 
 Release 1.0 is commit fd5ac37, tagged `v1.0`, on the RTL before the register port changes (runs 13 and 14). The flow
 of release 1.0.1 makes the clock-gate copies and the SRAM clock drivers so that no clock net is split after routing,
@@ -51,26 +43,26 @@ holds clock pins, port registers and hold to margins inside sign-off's limits, a
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +2.04 ps at the worst of both modes and three corners (`func`, SS) | +2.53 ps (`func`, SS; sign-off's slack check run alone) | run 19, sign-off slack check |
-| hold, 8 ps uncertainty | slack >= 0 | +7.32 ps (at FF; +21.14 ps at SS) | -7.62 ps at FF on 4 endpoints (+21.28 ps at SS), missed (`signoff/pending`) | run 19, sign-off slack check |
+| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +2.04 ps at the worst of both modes and three corners (`func`, SS) | +2.55 ps at the worst of both modes and three corners (`func`, SS) | run 19, sign-off slack check |
+| hold, 8 ps uncertainty | slack >= 0 | +7.32 ps (at FF; +21.14 ps at SS) | +5.36 ps (at FF; +22.08 ps at SS) | run 19, sign-off slack check |
 | slew at SS | Liberty's 320 ps | no pin over, 303.4 ps at most | no pin over, 312.9 ps at most | run 19, sign-off electrical check |
-| clock-pin slew at TT | at most 60 ps | 47.9 ps at most on 14,579 register clock pins; the flow's extraction reads 53.0 ps at most on 15,754 clock pins of registers, clock gates and SRAMs | not signed off; the flow's check reads 53.0 ps at most on 15,758 clock pins | run 19, sign-off clocks check; `scripts/clock_report.tcl` |
-| port registers about the mean clock arrival | within 30 ps at every corner (sign-off: 50 ps for every `clk` register) | all within 30 ps at SS, TT and FF, the furthest -18.9 ps (`pass_in`, SS) and +21.7 ps (`host_rd` outputs, FF); sign-off: every `clk` register within 39.3 ps of the mean | not signed off; the flow's check holds every `clk` register within 39.9 ps of the mean (SS) | run 19, `scripts/clock_report.tcl` and sign-off clocks check |
-| `clk` register skew | | 75.7 ps at SS, 63.5 ps at TT, 59.7 ps at FF; insertion 397.0, 277.6 and 209.9 ps on average | 75.7 ps at SS, 63.6 ps at TT, 59.8 ps at FF on the flow's check; insertion 397.6, 278.0 and 210.2 ps on average | run 19, `scripts/clock_report.tcl` |
+| clock-pin slew at TT | at most 60 ps | 47.9 ps at most on 14,579 register clock pins; the flow's extraction reads 53.0 ps at most on 15,754 clock pins of registers, clock gates and SRAMs | 47.9 ps at most on 14,583 register clock pins; the flow's extraction reads 53.0 ps at most on 15,758 clock pins | run 19, sign-off clocks check; `scripts/clock_report.tcl` |
+| port registers about the mean clock arrival | within 30 ps at every corner (sign-off: 50 ps for every `clk` register) | all within 30 ps at SS, TT and FF, the furthest -18.9 ps (`pass_in`, SS) and +21.7 ps (`host_rd` outputs, FF); sign-off: every `clk` register within 39.3 ps of the mean | all within 30 ps at SS, TT and FF on the flow's check; sign-off: every `clk` register within 40.9 ps of the mean | run 19, `scripts/clock_report.tcl` and sign-off clocks check |
+| `clk` register skew |  | 75.7 ps at SS, 63.5 ps at TT, 59.7 ps at FF; insertion 397.0, 277.6 and 209.9 ps on average | 75.8 ps at SS, 63.6 ps at TT, 59.9 ps at FF on the flow's check; insertion 398.3, 278.5 and 210.6 ps on average | run 19, `scripts/clock_report.tcl` |
 | write rate | at most 8 cycles a line | 8.000 | 8.000 | bench run `test=workload` |
 | read rate | at most 8 cycles a line | 8.000 | 8.000 | bench run `test=workload` |
 | read latency, input to output register | at most 23 cycles | 20 | 20 | bench run `test=workload` |
-| read latency during a rebuild's installs | at most 21 cycles in the ECO revision | up to 534 | 21 (`FIGURE install_read_latency_cycles`) in run 18; not run on run 19's database | sign-off bench check; `make eco-gate-install` |
-| ECO size | at most 200 cells added, 300 moved | | 220 added, missed (`signoff/pending`), 4 moved (112 removed, 19 resized, 631 nets routed again); one base clock gate swapped, which the frozen clock tree does not allow (`signoff/pending`) | run 19, sign-off frozen and goals checks |
-| coverage | 90% of lines and branches | 97.8% of lines, 96.7% of branches | 99.0%, 98.4% (run 18's ECO RTL; not run on the current one) | sign-off coverage check |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 (run 18's ECO RTL; not run on the current one) | sign-off mutants check |
-| size | about 50,000 placed cells, at most 1.5 x 100,000 synthesized | 66,459 synthesized, 83,171 placed | 66,454 synthesized; placed cells not measured | run 19, sign-off size check |
-| outline | about 1.3:1 at 46% starting utilization | 200.2 x 157.7 um core (1.27:1), 46% at the floorplan, 53.7% after routing | the same outline; not measured | run 19, `flow/floorplan.py` and `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | 24.3% | not measured | run 19, `scripts/check_floorplan.py` |
-| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, no router violation; no open or short; DRC and LVS pass | M2 to M7, no router violation; drc and lvs not run | run 19, sign-off routing, drc and lvs checks |
-| static IR drop | within 3% per rail | 1.73% on VDD, 1.92% on VSS (M8 and M9 straps 2.0 um wide at 8 um, 20 um bump pads) | not run | run 19, sign-off ir check |
-| power | | 70.9 mW at TT | not run | run 19, sign-off power check, SRAM power estimated |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | not run: the flow's check stopped the build on hold (-7.6 ps at FF), and `cells_added` is listed in `signoff/pending` | run 19 |
+| read latency during a rebuild's installs | at most 21 cycles in the ECO revision | up to 534 | 21 in sign-off's bench, and 21 (`FIGURE install_read_latency_cycles`) on the routed ECO netlist | sign-off bench check; `make eco-gate-install` |
+| ECO size | at most 200 cells added, 300 moved |  | 185 added, 4 moved (67 removed, 24 resized, 651 nets routed again); 45 more of the cells that it places stand on the sites of removed base cells under their names, rewired | run 19, sign-off frozen and goals checks |
+| coverage | 90% of lines and branches | 97.8% of lines, 96.7% of branches | 99.0%, 98.4% | sign-off coverage check |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 | sign-off mutants check |
+| size | about 50,000 placed cells, at most 1.5 x 100,000 synthesized | 66,459 synthesized, 83,171 placed | 66,454 synthesized, 83,289 placed | run 19, sign-off size check |
+| outline | about 1.3:1 at 46% starting utilization | 200.2 x 157.7 um core (1.27:1), 46% at the floorplan, 53.7% after routing | the same outline, 53.7% after routing | run 19, `flow/floorplan.py` and `scripts/check_floorplan.py` |
+| SLVT share | at most 25% of cells | 24.3% | 24.3% | run 19, `scripts/check_floorplan.py` |
+| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, no router violation; no open or short; DRC and LVS pass | M2 to M7, no router violation; no open or short; DRC and LVS pass | run 19, sign-off routing, drc and lvs checks |
+| static IR drop | within 3% per rail | 1.73% on VDD, 1.92% on VSS (M8 and M9 straps 2.0 um wide at 8 um, 20 um bump pads) | 1.73% on VDD, 1.92% on VSS | run 19, sign-off ir check |
+| power |  | 70.9 mW at TT | 70.9 mW at TT | run 19, sign-off power check, SRAM power estimated |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | run 19 |
 
 SRAM timing and power rest on the typical-only fakeram views and are estimates.
 
@@ -97,8 +89,8 @@ copies none of its files.
 | `make four-state` | Icarus run in which no control output is unknown after reset |
 | `make ci-place` | synthesis, floorplan and global placement, then the placed-design checks, the floorplan check and `signoff run --early` |
 | `make place` | through detailed placement and timing repair |
-| `make signoff` | the whole flow to GDS with the timing ECO stages (threshold-voltage swaps, clock-net splits, slew, setup and hold repair with the changed nets routed again, last swaps), then the ECO revision's layout (`make eco-flops`), then `signoff run` of each revision, beside the four-state run, the scan shift through every chain, the clock report at three corners and the floorplan check on the base, and the scan shift, the four gate-level install runs and the floorplan check on the ECO revision |
-| `make eco-patched`, `make eco-layout`, `make eco-flops` | the ECO revision on the base's routed database: synthesis of the ECO RTL and the patch with its placement and repair (`eco-patched`), then routing, gate swaps, GDS (`eco-layout`); then SLVT launch flops on setup misses that remain and the GDS again (`eco-flops`), in `build/flow_eco/` |
+| `make signoff` | the whole flow to GDS with the timing ECO stages (threshold-voltage swaps, clock-net splits, slew, setup and hold repair with the changed nets routed again, last swaps), then the ECO revision's layout and its closure (`make eco-close`), then `signoff run` of each revision, beside the four-state run, the scan shift through every chain, the clock report at three corners and the floorplan check on the base, and the scan shift, the four gate-level install runs and the floorplan check on the ECO revision |
+| `make eco-patched`, `make eco-layout`, `make eco-flops`, `make eco-close` | the ECO revision on the base's routed database, in `build/flow_eco/`: synthesis of the ECO RTL and the patch with its placement and repair (`eco-patched`), then routing, gate swaps, GDS (`eco-layout`); SLVT launch flops on setup misses that remain (`eco-flops`); then the closure on the routed database (clock-gate enables moved one buffer earlier, delay cells on hold misses, added cells on the sites of removed base cells of their function), the changed nets routed again, the final views, the GDS and the flow's check (`eco-close`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of each routed revision in `build/handoff/`; `make handoff-revision HANDOFF_REVISION=NAME HANDOFF_DB=FOLDER` writes one |
 | `$PYTHON_EXE scripts/drc_windows.py FOLDER...` | the distinct drc windows that sign-off's drc runs (`--seed` draws others) drew, from their `drc` folders |
 | `python3 scripts/port_summary.py build/handoff/NAME` | each interface's worst setup, hold and clock-to-output and each clock's tree paths from a revision's timing models |
@@ -111,31 +103,30 @@ in the router, 33.8 GB at most), 10 for the final stage, 17 for the threshold-vo
 ECO's repair and routing with the V1 cut repair (its routing of the changed nets stopped twice on DRT-1231, and the
 second retry took 43 minutes), and 16 for the polish and the flow's check. The ECO layout took 3 minutes for the ECO
 synthesis, 19 for the patch with its repair, 1 h 27 min for routing (a first routing stopped on DRT-1231 after 37
-minutes, the retry took 50, 34.9 GB at most), 25 for the V1 cut check, the final report, the swaps and the GDS, and 18
-for the launch flop swaps and the flow's check. `make signoff` builds the ECO layout before the sign-off runs start,
+minutes, the retry took 50, 34.9 GB at most), and 25 for the V1 cut check, the final report, the swaps and the GDS.
+The launch flop step took 9 minutes, and the closure 1 h 2 min: 7 for its changes, 43 for routing the changed nets
+(31 minutes in the router, 33.4 GB at most), 6 for the V1 cut check, the final views and the GDS, and 6 for the
+flow's check. `make signoff` builds the ECO layout before the sign-off runs start,
 since its routing beside a sign-off run outgrows the machine's 48 GB. The base's sign-off run took 94 minutes on six
-cores.
+cores, the ECO revision's 97.
 
 ## Open items
 
-- The ECO revision adds 220 cells against the 200 that it may (run 19, `signoff/pending`). The patch copies each gate
-  of the changed logic as a new cell, 126 gates and the 5 new flops where run 18's patch of the same ECO RTL had 84
-  gates, and removes 110 cells of the base; its repair adds 89 buffers. A patch that rewired removed base cells of the
-  same kind where they stand, rather than placing new ones, would add fewer; it is not written.
-- The ECO revision of the current RTL is not signed off. Its routed database (run 19) misses hold by 7.6 ps at FF on
-  the flow's extraction at `u_decoder.g_dictionary[2].u_dictionary.u_macro/addr_in[5]`: the path from
-  `u_rebuild.g_next[12].next[5]` through three gates of the ECO's address logic takes 151.5 ps, and the SRAM's clock
-  arrives 101.2 ps after the flop's with its 50 ps hold requirement. The ECO layout repairs hold before routing, on
-  estimated wires, with 15 ps of margin, and has no hold repair after routing; the flow's check stops the build
-  there, before sign-off. A delay cell in front of such pins on the routed database, routed as the timing ECO of the
-  base routes its changes, is not written.
-- The ECO layout's launch flop step swapped the base's clock gate `u_reg_port.u_read_gate.u_cell` to SLVT for a
-  setup miss of -4.9 ps from `scan_en` into its SE pin (run 19), and sign-off's frozen check counts that as a change
-  of the frozen clock tree (`signoff/pending`). The step should leave the base's clock gates as they are.
 - Run 19's `make signoff SIGNOFF_ARGS=--record` ran in one clean clone, but was started again after three corrections
-  of the flow and after the machine stopped it, and the ECO revision was routed by `make signoff-eco` after two
-  corrections of the ECO layout's hold repair and one of its launch flop swaps (run record 19). Release 1.0.1 is not
-  tagged.
+  of the flow and after the machine stopped it. The ECO revision was routed by `make signoff-eco` after two
+  corrections of the ECO layout's hold repair and one of its launch flop swaps, and closed after the closure stage
+  was added (7dac0ad); its sign-off run was stopped twice on the pending rows that the closure had made stale (7d12eb6
+  meant to take them out and left the file unchanged) and run again after 080e18b took them out. Release 1.0.1 is not tagged.
+- In run 19's clone the ECO layout's stamps were renamed by hand when the ECO rules after the layout moved out of
+  `flow/eco.mk`, which names the layout's stamp, rather than routing the ECO layout again (run record 19). A rebuild
+  from an empty `build/` routes it again and needs its own sign-off run.
+- Up to commit 7fac9a0 the ECO revision's launch flop step (`flow/eco_layout_flops.tcl`) also swapped clock gates
+  whose enable check kept under 5 ps at SS to SLVT, as the base's polish does; run 19's first ECO layout made that
+  swap on `u_reg_port.u_read_gate.u_cell`, a change of the frozen clock tree. From 7dac0ad the ECO closure moves
+  such an enable pin one buffer earlier instead.
+- The ECO closure judges each of its changes on the routed parasitics with the nets that it changes estimated, and
+  each reuse of a removed base cell's site against the estimate at the cell's own place; only the flow's check and
+  sign-off read the result routed.
 - The ECO layout's changed logic keeps -150.8 ps of setup on estimated wires after its repair (at the clock-gate
   copies of `u_rebuild.g_next`; run 18: -188.0 ps), and only the threshold-voltage swaps after routing close it.
   The ECO revision's clock pins reach 53.0 ps at TT on the flow's extraction, 2.0 ps under the flow's 55.
@@ -158,7 +149,7 @@ cores.
   of the 357, with no judged marker (`scripts/drc_windows.py`, run record 17); the other 95, and all but 72 of the ECO
   revision's, were not drawn, and on run 19 only sign-off's own 72 of the die's 357 windows of each revision were
   drawn. The flow's V1 check reads the whole die, but for that one kind of pair only.
-- Margins are small: +2.04 ps setup and +7.32 ps hold in the base, and the ECO revision has none: -7.6 ps of hold at FF on the flow's extraction (run 19). The decode loops' registers lack the flow's extra setup uncertainty that the lookahead's have.
+- Margins are small: +2.04 ps setup and +7.32 ps hold in the base, +2.55 ps and +5.36 ps in the ECO revision (run 19). The decode loops' registers lack the flow's extra setup uncertainty that the lookahead's have.
 - The stamp of run 14's ECO layout was written by hand under the shortened stamp name rather than routing the ECO
   again; a rebuild from an empty `build/` routes it again, and, since detailed routing does not repeat exactly, gives
   a database that needs its own sign-off run (run record 14).
